@@ -137,10 +137,10 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 ci: ci-bench bench-cases xcheck ci-flow check-floorplan scanshift ci-early
 
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# Bench runs that must fail: a core clock slower than the lanes, and
-# insertion at any accumulator level
+# Bench runs that must fail: a core clock slower than the lanes, a long run
+# that does not end in BENCH PASS, and insertion at any accumulator level
 .PHONY: bench-cases
 bench-cases:
 	sh tests/cases/bench_bad_inputs.sh
@@ -165,6 +165,44 @@ image: $(BUILD)/$(IMAGE_STAGE).odb
 	convert $(BUILD)/layout_full.png -resize 640x -colors 64 $(IMAGE)
 
 # ============================================================================
+# Long bench runs
+# ============================================================================
+
+# Runs over several overhead frames of 104.8 us each, made by make signoff
+# and kept out of design.json and CI, because the mutant check repeats every
+# bench run for each mutant
+LONG_RUNS   := overhead_frames marker_misses frame_crc calendar_vote saturation
+LONG_DIR    := build/tb/long_runs
+BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_MODELS = $(wildcard rtl/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv
+
+$(LONG_DIR)/obj/bench: design.json $(RTL) $(BENCH_MODELS) model/kavehlo_sar_model.sv tb/kavehlo_sar_tb.sv
+	@mkdir -p $(LONG_DIR)
+	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) \
+	  --top-module kavehlo_sar_tb -Mdir $(LONG_DIR)/obj -o bench \
+	  $(BENCH_MODELS) $(BENCH_FILES) \
+	  model/kavehlo_sar_model.sv tb/kavehlo_sar_tb.sv > $(LONG_DIR)/build.log 2>&1
+
+# A run passes when its last line before Verilator's own report is BENCH
+# PASS and no line reports a failure. Every run is made before the verdict.
+.PHONY: long-runs
+long-runs: $(LONG_DIR)/obj/bench
+	@status=0; \
+	for run in $(LONG_RUNS); do \
+	  log=$(LONG_DIR)/$$run.log; \
+	  $(LONG_DIR)/obj/bench +verilator+seed+1 +test=$$run +period_ns=0.96 > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    echo "FAIL  $$run: $$last"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -176,7 +214,7 @@ image: $(BUILD)/$(IMAGE_STAGE).odb
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory -k reports reports-cases scanshift-final xcheck || status=1; \
+	$(MAKE) --no-print-directory -k reports reports-cases scanshift-final xcheck long-runs || status=1; \
 	exit $$status
 
 # ============================================================================

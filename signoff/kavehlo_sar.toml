@@ -36,42 +36,6 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Long runs
-# ----------------------------------------------------------------------------
-
-# Several overhead frames (about 420 us of lane time), for the mutants and
-# coverage checks
-[[extra_bench]]
-top      = "kavehlo_sar_tb"
-files    = ["model/kavehlo_sar_model.sv", "tb/kavehlo_sar_tb.sv"]
-plusargs = ["+test=overhead_frames"]
-
-# Three missing markers in a row on lane 1 and realignment on the same
-# streams, about 420 us
-[[extra_bench]]
-top      = "kavehlo_sar_tb"
-files    = ["model/kavehlo_sar_model.sv", "tb/kavehlo_sar_tb.sv"]
-plusargs = ["+test=marker_misses"]
-
-# Wrong CRC at a calendar switch and between misses, about 525 us
-[[extra_bench]]
-top      = "kavehlo_sar_tb"
-files    = ["model/kavehlo_sar_model.sv", "tb/kavehlo_sar_tb.sv"]
-plusargs = ["+test=frame_crc"]
-
-# Markers that disagree on C over four frames, about 420 us
-[[extra_bench]]
-top      = "kavehlo_sar_tb"
-files    = ["model/kavehlo_sar_model.sv", "tb/kavehlo_sar_tb.sv"]
-plusargs = ["+test=calendar_vote"]
-
-# LANE_CRC_ERRORS and CLIENT_INSERTED to their ceiling, about 200 us
-[[extra_bench]]
-top      = "kavehlo_sar_tb"
-files    = ["model/kavehlo_sar_model.sv", "tb/kavehlo_sar_tb.sv"]
-plusargs = ["+test=saturation"]
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

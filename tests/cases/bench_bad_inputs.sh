@@ -5,7 +5,7 @@
 
 # Run from the repository root.
 set -e
-work=build/tb/bad_inputs
+work=${WORK_DIR:-build/tb/bad_inputs}
 mkdir -p $work
 
 # Bench build
@@ -22,6 +22,20 @@ if grep -q 'not above the core period' $work/slow_core.log; then
   echo "PASS slow core clock fails the lane rate assertion"
 else
   echo "FAIL slow core clock not caught"
+  exit 1
+fi
+
+# make long-runs on the same bench, with a run name that the bench does not
+# know, so the run ends in BENCH FAIL
+if ${MAKE:-make} --no-print-directory long-runs LONG_DIR=$work LONG_RUNS=no_such_run \
+     > $work/long_runs.log 2>&1; then
+  echo "FAIL long-runs passed a run that failed"
+  exit 1
+fi
+if grep -q '^FAIL  no_such_run' $work/long_runs.log; then
+  echo "PASS long-runs fails a run that does not end in BENCH PASS"
+else
+  echo "FAIL long-runs did not report the failed run"
   exit 1
 fi
 
