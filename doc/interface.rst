@@ -103,7 +103,8 @@ The test ports are static in functional mode.
 A request is taken on the rising edge of ``core_clk`` that ends the cycle in
 which ``fr_req_valid`` is high and ``fr_ready`` is high. Its response is
 presented in the fourth cycle after, for exactly one cycle, in every case.
-A request can be made in every cycle, for any client. Two requests for one
+A request can be made in every cycle, for any client, as long as the reads
+of each client keep the request rule of section 2.4. Two requests for one
 client in successive cycles read successive words.
 
 .. table:: Request outcomes
@@ -141,6 +142,49 @@ committed at the request's cycle 1, and underflow otherwise.
 ``fr_ready`` is low while the core domain is in reset and for four core
 cycles after the synchronized reset is released. A core reset empties every
 client, so the first requests after it get underflow until words arrive.
+
+2.4 Request rule
+----------------
+
+The framer reads each client at the client's own rate. Its GMP mapper
+spreads the client's words over the server frames by the justification of
+each frame, so the words fall due at a steady rate, and the framer requests
+a word of a client when its own buffer for that client has room. A framer
+therefore has no reason to hold back a client's reads and then read them in
+a burst, and the payload buffer relies on that.
+
+For every client, over every window of consecutive core cycles, the number
+of words read must differ from the client's rate times the window's length
+by no more than the limit in the table below.
+
+.. table:: Request rule
+
+   ===========  ==============================================================
+   Term         Definition
+   ===========  ==============================================================
+   Word read    A request answered with ``fr_rsp_underflow`` low, counted in
+                the cycle of its request
+   Rate         The framer's mean read rate for the client, in words a core
+                cycle
+   Window       Consecutive core cycles with ``fr_ready`` high, from the
+                client's first word read after a core reset, after an
+                underflow response for the client or after a change of its
+                rate
+   Limit        4 words
+   ===========  ==============================================================
+
+An underflow response reads no macro and does not count. The testbench's
+framer, which requests the client with the most credit as soon as that
+client holds a word of credit, stays within 2.3 words in every case of the
+depth search (specification, section 7.1.4).
+
+The rule bounds how many reads can follow each other without a gap. Reads
+held back from several clients and then requested back to back, in runs on
+one bank, leave the payload buffer no cycle without a read, in which its
+write queue could write two words (section 2.2). The queue then stays above
+the picker's threshold, the picker stalls, and the accumulator of a large
+client overflows and discards blocks. Inside the rule no block is lost in
+any case that the depth search runs (specification, section 7.1.4).
 
 3. AHB-Lite port
 ================

@@ -628,7 +628,23 @@ listed below.
                credit is read if its credit has reached the slack. The framer
                counts the bank of each client's next word from its own
                requests
+   gathered    Nothing until every client holds the gather level of credit,
+               then bank runs back to back, the bank changing whenever no
+               client in it has a word of credit, until no client has one. A
+               client whose credit has reached the slack is read only between
+               the runs
    ==========  ================================================================
+
+The rule families repeat the search with the framer inside the request rule
+of the interface (section 2.4). Each order then reads first, in every cycle,
+the client whose credit would pass the rule's limit soonest, when that is
+less than ``NUM_CLIENTS`` cycles away. A read needs a word of credit, so the
+credit of every client stays between zero and the limit. The model also
+counts the words read of each client against its rate over every window
+from the start of the measurement or the client's last underflow, and a
+case in a rule family whose framer leaves the rule is an error. The gathered
+order is run at every gather level below the limit, with the slack at the
+limit.
 
 The residue counts start at random values, or are all set to 255 when the
 measurement starts so that every client's next pick wraps, or are set so that
@@ -666,21 +682,38 @@ ten minutes.
    Stopped client     Client 0 or 1 never read                          2       2       2
    Start-up with      Refined calendars, empty memories, 90% idle       16      15      16
    data               blocks
-   Total                                                                6,065   4,521   4,715
+   Rule, named        The calendar of section 8.3 that lost blocks to   480     --      --
+                      gathered reads, those of ``write_queue`` and
+                      ``bank_runs``, R1 and R3, under every order and
+                      gather level, lane pattern and phase, two seeds
+   Rule, refined      The refined calendars under every order and       768     --      --
+                      gather level, lane pattern and phase
+   Rule, gathered     The calendar of every case of the first five      4,463   --      --
+                      families in the gathered order, gather levels in
+                      turn, random lanes
+   Rule, adaptation   Refined calendars, 30% or 100% idle blocks,       64      --      --
+                      framer 1% fast or slow, gathered order
+   Rule, start-up     Refined calendars, empty memories, 90% idle       16      --      --
+                      blocks, gathered order
+   Total                                                                11,856  4,521   4,715
    =================  ================================================  ======  ======  ======
+
+The rule families run at four clients, the block's ``NUM_CLIENTS``. The runs
+at six and eight clients leave them out with ``+rule_limit=0``.
 
 7.1.4 Results
 ~~~~~~~~~~~~~
 
 The results with the sizes of the package and the payload buffer
 (``ACC_DEPTH`` 32, ``QUEUE_DEPTH`` 16, ``ROOM_MARGIN`` 12, ``QUEUE_MARGIN`` 9)
-are listed below. They come from ``make model`` at four clients (6,065
-cases), and from ``Vdepth_search +clients=6 +shards=4 +random_cases=1000``
-(4,521 cases) and ``Vdepth_search +clients=8 +shards=20 +random_cases=1000``
+are listed below. They come from ``make model`` at four clients (the 6,065
+cases outside the rule families), and from ``Vdepth_search +clients=6
++shards=4 +random_cases=1000 +rule_limit=0`` (4,521 cases) and
+``Vdepth_search +clients=8 +shards=20 +random_cases=1000 +rule_limit=0``
 (4,715 cases), all with write rule 5 and the insertion limit. The
 stopped-client cases are left out of the worst cases. A stall is a cycle in
 which a client holds four blocks but ``room`` or ``queue_ready`` is low and
-no client is picked.
+no client is picked. The rule families follow at the end of this section.
 
 .. table:: Worst cases with the current sizes
 
@@ -758,6 +791,70 @@ fails for a client that is never read with no ``ROOM_MARGIN``
 (``+room_margin=0``). At six clients it fails already with a
 ``ROOM_MARGIN`` of 2 (``+shards=4 +random_cases=1000 +room_margin=2``).
 
+The model repeats the loss of gathered reads that section 8.3 reports from
+the RTL. The replay ``+clients=4
++calendar=1002222022322222112232222202220032122223 +lanes=random
++framer=gathered +gather=8 +slack=12`` loses 370 data blocks of client 2 in
+20,000 cycles, with 2,576 stall cycles. Its trace (``+trace=0``) shows the
+cause. From cycle 2,063 the framer reads in every cycle, in runs of four
+reads on one bank (clients 2, 0, 1 and 3). Most queued words are client 2's,
+and its oldest queued word lies in the bank being read in about half of the
+cycles, so the queue writes one word or none a cycle while words arrive at
+about 0.75 a cycle. The queue holds 8 to 11 words for 16 cycles,
+``queue_ready`` stays low, the picker stalls, and the accumulator of client
+2, which has 26 slots and gains about two blocks a cycle, fills to 32 blocks
+and discards.
+
+The rule families keep the framer inside the request rule of the interface
+(section 2.4). Their results from ``make model`` are listed below.
+
+.. table:: Rule families at four clients
+
+   ==========  ======  ===========  ==========  ==================  ===============
+   Family      Cases   Accumulator  Queue peak  Stall cases (most   Cases with loss
+                       peak                     cycles in a case)
+   ==========  ======  ===========  ==========  ==================  ===============
+   Named       480     22 blocks    9 words     30 (16)             none
+   Refined     768     23 blocks    9 words     11 (16)             none
+   Gathered    4,463   26 blocks    9 words     74 (25)             none
+   Adaptation  64      17 blocks    9 words     7 (5)               none
+   Start-up    16      17 blocks    8 words     2 (7)               none
+   ==========  ======  ===========  ==========  ==================  ===============
+
+Inside the rule no block is lost, and no case leaves the rule. The words
+read of a client stay within 3.94 words of its rate over every window. The
+gathered order at a gather level of two words gives the largest accumulator
+and stall figures of every order. Over the rule families its peaks are 26
+blocks, 9 words and 25 stall cycles, against 21 blocks, 9 words and 7 stall
+cycles for the other gather levels and 19 blocks, 8 words and 4 stall
+cycles for the other five orders. On the calendar that lost blocks in
+section 8.3 it peaks at 20 blocks and 8 words with 16 stall cycles (replay
+``+lanes=random +residue=random +framer=gathered +gather=2 +slack=4
++limit=4 +case_seed=2756303``). The smooth order reads within 2.3 words of
+the rate in every case of the search, and within 1.6 words outside
+start-up.
+
+The first loss comes soon above the rule's limit. With the limit raised, the
+same families (``Vdepth_search +clients=4 +rule_limit=N``) give the figures
+below.
+
+.. table:: Rule families by limit
+
+   =====  ======  ===========  ==========  ===========  =================================
+   Limit  Cases   Accumulator  Queue peak  Stall cases  Cases with loss
+                  peak
+   =====  ======  ===========  ==========  ===========  =================================
+   4      5,791   26 blocks    9 words     124          none
+   5      5,947   32 blocks    11 words    473          1 case, 3 idle blocks (adaptation)
+   6      6,103   32 blocks    10 words    799          4 cases, 6 data blocks
+   =====  ======  ===========  ==========  ===========  =================================
+
+The earlier families are not held to the rule. Their lockstep and random
+orders at a slack of 12 words stray up to 12.9 words from the rate and lose
+no block either, but the gathered order does. The runs quoted in this
+section other than ``make model`` leave the rule families out
+(``+rule_limit=0``).
+
 7.1.5 Sizes
 ~~~~~~~~~~~
 
@@ -783,10 +880,12 @@ most one wrap in that window.
                                  threshold
    ``QUEUE_DEPTH``   16 words    Peak of 10 words at four clients. ``queue_ready``
                                  falls above 7 words, and the picker stalls
-   ``ACC_DEPTH``     32 blocks   Peak of 21 blocks at four clients, 17 in start-up
+   ``ACC_DEPTH``     32 blocks   Peak of 26 blocks at four clients with gathered reads
+                                 inside the request rule, 21 in the other families,
+                                 17 in start-up
    ================  ==========  ======================================================
 
-At four clients the current sizes lose no block in any case found, with 11
+At four clients the current sizes lose no block in any case found, with 6
 blocks of accumulator to spare. At six and eight clients ``ACC_DEPTH`` 32 and
 ``QUEUE_DEPTH`` 16 lose blocks in many cases, most of them in the
 enumeration, refinement and rate adaptation families, where the picker stalls
@@ -800,7 +899,11 @@ The testbench must run the worst cases below at four clients. A calendar is
 written slot 0 first, one character a slot, with the client number or ``-``
 for an unassigned slot. Every case starts with 28 committed words, except
 the start-up case, which starts from empty memories with 90% idle blocks.
-The bank-run case lost 15 blocks in the search with write rule 4.
+The bank-run case, at a slack of 12 words, lost 15 blocks in the search with
+write rule 4. The gathered cases read inside the request rule at a gather
+level of two words (``+framer=gathered +gather=2 +limit=4``). The lockstep
+cases read outside the rule, at a slack of 12 words, and are kept because
+they give the largest queue and the longest stalls found.
 
 .. table:: Worst cases for the testbench at four clients
 
@@ -814,8 +917,12 @@ The bank-run case lost 15 blocks in the search with write rule 4.
                                                                            255                 20 stall cycles
    ``0332321303123321100203133112313333202022``  lockstep   12     Random  Random    107802    50 stall cycles,
                                                                                                accumulator 14
-   ``0203201023123021020023203002032300220222``  bank_runs  12     Random  Wrap at   23        Accumulator 11, queue 6,
+   ``0203201023123021020023203002032300220222``  bank_runs  4      Random  Wrap at   23        Accumulator 11, queue 6,
                                                                            200                 no stall
+   ``1233013330303032332303331313033333323333``  gathered   4      Fixed   Set to    2756395   Accumulator 22, queue 8,
+                                                                           255                 8 stall cycles
+   ``1002222022322222112232222202220032122223``  gathered   4      Random  Random    2756303   Accumulator 20, queue 8,
+                                                                                               16 stall cycles
    ``3222222220123232222222223322222222222222``  smooth     2      Random  Random    86034174  Start-up, accumulator 17
    ``0000000000000000000000000000000012300000``  smooth     2      Random  Random    2         Accumulator 16 (R1)
    ============================================  =========  =====  ======  ========  ========  =========================
@@ -830,8 +937,8 @@ request, bank, writes and queue count with ``+trace=0``, for example::
 Phases set to 255 are ``+residue=aligned``, and a wrap at 200 cycles is
 ``+residue=converge``. The start-up case adds ``+idle=90 +start=0``. The
 lockstep order needs the bank of the oldest queued word, which the testbench
-reads from the payload buffer. The burst and bank_runs orders need only the
-framer's own read counts and credit.
+reads from the payload buffer. The burst, bank_runs and gathered orders need
+only the framer's own read counts and credit.
 
 7.1.7 Limits of the search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -847,10 +954,12 @@ following:
 * A calendar switch, a deskew restart or a reset during traffic.
 * Lane frequency offsets. Every lane runs at exactly 0.75 columns a cycle, and
   rate adaptation is exercised with a framer 1% fast or slow instead.
-* Framer slack above 12 words, or request orders other than the five above.
-  Bank runs are searched on the refined calendars, in the sampled and random
-  families and on the one bank-run calendar, but bank runs that gather
-  several clients' credit before a run are not modelled.
+* Request orders other than the six above. Inside the request rule the
+  search samples orders and does not prove that none is worse than the
+  gathered order at a gather level of two words, which is the worst found
+  in every rule family. Outside the rule it runs slacks of 2, 6 and 12 words
+  and no gathered reads.
+* The request rule at six and eight clients.
 * Packet structure. An idle block is drawn at random for each block, and
   terminate and ordered-set blocks are treated as idle blocks.
 * More than 11 columns in successive cycles.
@@ -895,10 +1004,24 @@ bank is read, the largest credit first, and the bank changes after a cycle in
 which no such client has a word of credit. A client whose credit reaches the
 slack is read in either bank. In the gathered form no run starts until every
 client read holds the gather level of credit, and the runs then follow back
-to back until no client has a word of credit left. The reads then leave the
-payload buffer no cycle without a read, in which it could write two words.
-The framer knows the bank of each client's next word from its own read
+to back until no client has a word of credit left, so that the payload buffer
+gets no cycle without a read, in which it could write two words. In both
+forms a client whose credit would pass the slack within ``NUM_CLIENTS``
+cycles is read first, the earliest first, so with a slack no larger than the
+limit of the interface's request rule (section 2.4) the framer keeps that
+rule. The framer knows the bank of each client's next word from its own read
 count, so neither order needs anything from inside the block.
+
+An assertion checks the request rule for every client in every run. It
+counts the words read of a client against the framer's own rate for it, from
+the client's first word after a core reset, an underflow or a change of
+rate, and fails when they stray by more than the limit over any window. The
+``startup`` and ``reset_alone`` runs add probe requests in the cycles
+without a due request, which read ahead of the rate on purpose, so no window
+is open while they run. Among the bench runs that must fail, the calendar
+``1002222022322222112232222202220032122223`` is read in gathered bank runs
+with a gather level of 8 words and a slack of 12 words, and the assertion
+must stop it. The same calendar read inside the rule must pass.
 
 The scoreboard cuts each client's payload words back into 257b and 66b blocks
 with the reference model (sections 2.4 and 2.5) and compares them with the
@@ -942,8 +1065,10 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
                                        window, printed only when nothing was lost
    slow_lanes       -100 ppm  18,700   Framer 0.2% fast, idles inserted after the first 5,000    3.6
                                        cycles
-   single_client    +100 ppm  17,500   One client on all 40 slots over at least eight gearbox    2.5, 3.7, R2
-                                       residue wraps
+   single_client    +100 ppm  41,100   One client on all 40 slots over at least eight gearbox    2.5, 3.7, 4,
+                                       residue wraps. Reads then stop, so ``CLIENT_OVERFLOW``    R2
+                                       saturates, holds, counts again after a clear and sets
+                                       its interrupt
    worst_calendar   +100 ppm  17,800   Client 0 on 35 slots, clients 1 to 5 on one slot each     3.5, 3.6, 3.8,
                                        in positions 8 and 9, reads preferring even pointers;     R1, R3
                                        client 5 is never read, so only it overflows and its
@@ -953,10 +1078,13 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
                                        and 7 among them; slots naming client 6 are discarded;
                                        a marker with a wrong CRC during the search;
                                        ``LANE_INFO``, ``LANE_CRC_ERRORS`` and the CRC interrupt
-   calendar_switch  0         115,900  Calendar A in frame 0 and B from the first data block     2.3, 3.4, R5
-                                       after the second marker, lanes 234 blocks apart; B
+   calendar_switch  0         116,000  Calendar A in frame 0 and B from the first data block     2.3, 3.2,
+                                       after the second marker, lanes 234 blocks apart; B        3.4, 4, R5
                                        gives every slot each client bit and a discarded entry
-                                       over three rotations; ``LANE_INFO`` of every lane
+                                       over three rotations. Lane 1's second marker has a
+                                       wrong CRC, votes for B, is counted with its interrupt
+                                       and leaves its ``LANE_INFO``; ``LANE_INFO`` of every
+                                       other lane
    reset_alone      0         18,700   ``ahb_hresetn`` alone with traffic running on, each       4, 5.2, R7
                                        ``lane_rst_nN`` alone, ``core_rst_n`` alone under a
                                        waiting write and with ERROR during it, markers sent
@@ -984,15 +1112,15 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
                                        eight of theirs ends instead in an idle or ordered-set
                                        payload under sync header 00 or 11, which must leave as
                                        the error block while deletion goes on around it
-   write_queue      0         20,300   Calendar ``1211022123310202210223203201202212233220``     3.6, 3.8, R3
-                                       in gathered bank runs with a gather level of 8 words
-                                       and a slack of 12 words, once each client holds about
-                                       28 words. Reads follow back to back, queued words wait
-                                       behind reads of their bank, and the picker stalls on
-                                       ``queue_ready``; every block checked, no underflow, no
-                                       counter raised
+   write_queue      0         20,300   Calendar ``1233013330303032332303331313033333323333``     3.6, 3.8, R3
+                                       in gathered bank runs inside the request rule, with a
+                                       gather level of 2 words and a slack of 4 words, once
+                                       each client holds about 28 words. Reads follow back to
+                                       back, queued words wait behind reads of their bank,
+                                       and the picker stalls on ``queue_ready``; every block
+                                       checked, no underflow, no counter raised
    bank_runs        0         16,300   Calendar ``0203201023123021020023203002032300220222``     3.6, 3.8
-                                       in bank runs with a slack of 12 words, once each
+                                       in bank runs with a slack of 4 words, once each
                                        client holds about 28 words. A write rule that paired
                                        words only for a lone client overflowed the
                                        accumulators of clients 0 and 2 here; every block
@@ -1038,22 +1166,27 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
                                        after a clear
    ===============  ========  =======  ========================================================  ==============
 
-The last five runs are extra benches of the same top, which the mutant and
-coverage checks run with the others, and are not in the bench check. The
-length of the first four is set by the overhead frame of 104.8 us. The table
-below gives the wall time of each, simulated with Verilator on one thread,
-four runs at a time.
+The first twelve runs are the bench runs of the sign-off, and its bench,
+coverage and mutant checks run them and no others. The mutant check repeats
+every run for each mutant, so the sign-off allows them 40 s together. They
+took 29.7 s of simulation in the sign-off run of ``make ci-bench`` at 4
+threads. The last five are the long runs, which are kept out of CI. ``make
+long-runs`` builds the testbench with Verilator and makes them one at a time
+as part of ``make signoff``, and it fails when a run does not end in ``BENCH
+PASS``. The length of the first four is set by the overhead frame of
+104.8 us. The table below gives the wall time of each in ``make long-runs``,
+simulated on one thread.
 
 .. table:: Wall time of the long runs
 
    ===============  =========  =========
    Run              Simulated  Wall time
    ===============  =========  =========
-   overhead_frames  422 us     32.6 s
-   marker_misses    426 us     39.0 s
-   frame_crc        527 us     43.9 s
-   calendar_vote    424 us     36.9 s
-   saturation       199 us     17.3 s
+   overhead_frames  422 us     40.3 s
+   marker_misses    426 us     35.7 s
+   frame_crc        527 us     41.4 s
+   calendar_vote    424 us     41.5 s
+   saturation       199 us     17.7 s
    ===============  =========  =========
 
 ``saturation`` is as short as the design allows. Each lane counts at most
@@ -1070,14 +1203,15 @@ the write queue depth of R3 are checked only through the words that reach the
 framer. The queue level was therefore measured with a probe of the queue
 count, ``queue_ready`` and the accumulator levels in a copy of the testbench
 that is not part of the sign-off, over every cycle of a run with ``fr_ready``
-high. The runs that read in bank runs gave the figures below.
+high. The runs that read in bank runs, with the framer inside the request
+rule, gave the figures below.
 
 .. table:: Write queue level by probe
 
    ============  ==========  ========================  =================
    Run           Queue peak  ``queue_ready`` low       Accumulator peak
    ============  ==========  ========================  =================
-   write_queue   10 words    1,303 of 20,263 cycles    25 blocks
+   write_queue   8 words     12 of 20,263 cycles       21 blocks
    bank_runs     5 words     never                     10 blocks
    ============  ==========  ========================  =================
 
@@ -1087,16 +1221,23 @@ a read can write two words (section 3.8). On the calendar of
 ``bank_runs`` the queue peaks at 5 words with a slack of 4, 8, 12 or 24
 words, so ``write_queue`` gathers its reads.
 
-The gathered order loses blocks on other calendars. With the same gather
-level and slack, the calendar ``1002222022322222112232222202220032122223``
-fills the accumulator of client 2 and loses blocks about 2,000 cycles into
-the run, in the RTL (``+test=write_queue +calendar=`` with that calendar)
-and in a copy of the cycle model of section 7.1 with the gathered order
-added. In that copy, with the same settings, 217 of 600 cases on 200 random
-calendars of four clients lose blocks, with the write rule of section 3.8
-and with one that pairs words only for a lone client. The search of section
-7.1 does not run this order, and ``write_queue`` uses a calendar on which no
-block is lost, so these losses remain open.
+Inside the request rule the picker stalls far less. Gathered reads with a
+gather level of 8 words and a slack of 12 words held ``queue_ready`` low in
+1,303 cycles on the earlier calendar of ``write_queue``
+(``1211022123310202210223203201202212233220``), which inside the rule peaks
+at 7 words and never stalls. The calendar of ``write_queue`` is the one of
+eight, taken from the longest stalls of the rule families (section 7.1.4),
+on which the probe saw the most stall cycles inside the rule.
+
+Outside the rule gathered reads lose blocks. With a gather level of 8 words
+and a slack of 12 words, the calendar
+``1002222022322222112232222202220032122223`` fills the accumulator of client
+2 and loses blocks about 2,000 cycles into the run, in the RTL with the
+testbench's earlier framer (``+test=write_queue +calendar=`` with that
+calendar) and in the model (section 7.1.4). With the rule check, the same run
+fails on the assertion about 2 us into the run. Inside the rule the probe
+saw 7 words of queue and 13 blocks of accumulator at most on that calendar,
+and no block is lost.
 
 Realignment on the same streams is run only after missing markers
 (``marker_misses`` and ``frame_crc``). After a drop of ``laneN_lock`` or a
@@ -1122,8 +1263,12 @@ idle or ordered-set payload meet an active deletion only in ``ordered_sets``,
 on clients 0, 1 and 3, where 1,273 of the 1,721 sent arrive after their
 client's first deletion.
 
-Two mutants of the sign-off draw survive. A deskew restart that does not stop
-lane 2's fetch can let the first column after alignment leave early with the
+The twelve runs catch 29 of the 30 mutants drawn over all modules and 18 of
+the 20 drawn in control logic, against bars of 26 and 14, and reach 99.4% of
+the lines and 99.0% of the branches of the RTL (the sign-off run of ``make
+ci-bench``). Three mutants of the draw survive them.
+
+A deskew restart that does not stop lane 2's fetch can let the first column after alignment leave early with the
 same data. This shows only when lane 2 keeps lock through the restart and its
 fetch of a second read word is what the first column waits for, which needs a
 restart without lock loss, by an alignment error or a buffer overflow, and a
@@ -1144,11 +1289,21 @@ lane 2 fetch before the third cycle, so the column leaves one cycle early
 only when a completed word of lane 2 would have delayed that fetch, which no
 run reached. The column is not seen at a port, the lane synchronizers leave
 a cycle of uncertainty there, and the reference model has no cycle timing,
-so the testbench does not check this. A stuck bit of an elastic buffer's
+so the testbench does not check this.
+
+A stuck bit of an elastic buffer's
 write pointer while it is full cannot be reached, because the buffer never
 fills while both sides run (section 3.1), and every run asserts that premise.
-The miss count that is not cleared during the search is caught by
-``overhead_frames``. Scan and test mode are held off.
+A miss count that is not cleared during the search shows only when a lane
+loses lock early after a relock. That needs three misses in all, one or two
+of them before the relock, so three overhead frames or about 315 us, and
+only ``overhead_frames`` of ``make long-runs`` catches it. A missing marker at an
+expected frame start also needs a frame of its own. ``calendar_switch`` is
+the only one of the twelve runs that reaches a second frame start, and it
+needs all four markers there for the switch, while a second run of that
+length would take the twelve past 40 s. The three branches of the miss count
+in ``oh_lock`` (six lines) are therefore reached only by the long runs. Scan
+and test mode are held off.
 
 9. Floorplan
 ============

@@ -35,8 +35,14 @@ module depth_search;
   // Framer slack in words a client
   localparam int SLACKS [3]      = '{2, 6, 12};
 
-  // Calendar of the testbench's write queue run
-  localparam string BANK_RUN_CALENDAR = "0203201023123021020023203002032300220222";
+  // Calendars of the testbench's bank-run and write queue runs, and the
+  // calendar on which gathered reads first lost blocks
+  localparam string BANK_RUN_CALENDAR    = "0203201023123021020023203002032300220222";
+  localparam string WRITE_QUEUE_CALENDAR = "1233013330303032332303331313033333323333";
+  localparam string GATHER_LOSS_CALENDAR = "1002222022322222112232222202220032122223";
+
+  // Request rule of the framer port, in words
+  localparam int REQUEST_LIMIT   = 4;
 
   // Case options
   localparam int LANES_FIXED      = 0;
@@ -46,6 +52,7 @@ module depth_search;
   localparam int FRAMER_LOCKSTEP  = 2;
   localparam int FRAMER_BURST     = 3;
   localparam int FRAMER_BANK_RUNS = 4;
+  localparam int FRAMER_GATHERED  = 5;
   localparam int RESIDUE_RANDOM   = 0;
   localparam int RESIDUE_ALIGNED  = 1;
   localparam int RESIDUE_CONVERGE = 2;
@@ -67,6 +74,8 @@ module depth_search;
   int          lane_pattern;
   int          framer_policy;
   int          framer_slack;
+  int          framer_gather;
+  int          framer_limit;
   int          residue_mode;
   int          idle_percent;
   int          offset_ppm;
@@ -113,6 +122,8 @@ module depth_search;
   int          result_fill_min;
   int          result_fill_max;
   int          result_held_over;
+  real         result_band;
+  bit          result_outside;
   int          result_errors;
 
   int          case_number;
@@ -131,6 +142,9 @@ module depth_search;
   int          family_lost_idle [string];
   int          family_lost_data [string];
   int          family_deleted [string];
+  int          family_acc [string];
+  int          family_queue [string];
+  real         family_band [string];
 
   int          top_calendar [2][TOP_CALENDARS][SLOTS];
   int          top_score [2][TOP_CALENDARS];
@@ -172,6 +186,10 @@ module depth_search;
   int          burst_length;
   int          burst_wait;
   int          run_bank;
+  bit          draining;
+  real         balance [MAX_CLIENTS];
+  real         balance_low [MAX_CLIENTS];
+  real         balance_high [MAX_CLIENTS];
   int          framer_issued [MAX_CLIENTS];
   int          underflow_client [HISTORY];
   int unsigned random_state;
@@ -218,6 +236,7 @@ module depth_search;
       FRAMER_RANDOM:   framer = "random";
       FRAMER_LOCKSTEP: framer = "lockstep";
       FRAMER_BURST:    framer = "burst";
+      FRAMER_GATHERED: framer = "gathered";
       default:         framer = "bank_runs";
     endcase
     case (residue_mode)
@@ -225,8 +244,8 @@ module depth_search;
       RESIDUE_ALIGNED: phases = "aligned";
       default:         phases = "converge";
     endcase
-    return $sformatf("clients %0d calendar %s lanes %s framer %s slack %0d residue %s idle %0d offset %0d start %0d stopped %0d write_rule %0d timing %s acc_depth %0d queue_depth %0d insert_limit %0d seed %0d",
-                     clients, calendar_text(), lanes, framer, framer_slack, phases,
+    return $sformatf("clients %0d calendar %s lanes %s framer %s slack %0d gather %0d limit %0d residue %s idle %0d offset %0d start %0d stopped %0d write_rule %0d timing %s acc_depth %0d queue_depth %0d insert_limit %0d seed %0d",
+                     clients, calendar_text(), lanes, framer, framer_slack, framer_gather, framer_limit, phases,
                      idle_percent, offset_ppm, from_empty ? 0 : start_fill, stopped_client,
                      write_rule, pipeline, acc_depth, queue_depth, insert_limit, case_seed);
   endfunction
@@ -288,6 +307,78 @@ module depth_search;
     return choice;
   endfunction
 
+  // Client with the most credit whose next word lies in the run's bank
+  function automatic int run_bank_client();
+    int  choice;
+    real best;
+    choice = -1;
+    best = 1.0;
+    for (int client = 0; client < clients; client++) begin
+      if (credit[client] >= best && framer_issued[client] % 2 == run_bank) begin
+        best = credit[client];
+        choice = client;
+      end
+    end
+    return choice;
+  endfunction
+
+  // Gathered bank runs, as in the testbench: no run starts until every
+  // client read holds the gather level of credit, and the runs then follow
+  // back to back until no client has a word of credit
+  function automatic int gathered_choice();
+    int  choice;
+    real best;
+    bit  gathered;
+    if (!draining) begin
+      gathered = 1;
+      for (int client = 0; client < clients; client++) begin
+        if (read_rate[client] > 0.0 && credit[client] < real'(framer_gather)) gathered = 0;
+      end
+      draining = gathered;
+    end
+    choice = -1;
+    if (draining) begin
+      choice = run_bank_client();
+      if (choice < 0) begin
+        run_bank = 1 - run_bank;
+        choice = run_bank_client();
+        draining = (choice >= 0);
+      end
+    end
+    if (choice < 0) begin
+      best = real'(framer_slack);
+      for (int client = 0; client < clients; client++) begin
+        if (credit[client] >= best) begin
+          best = credit[client];
+          choice = client;
+        end
+      end
+    end
+    if (choice >= 0) framer_issued[choice]++;
+    return choice;
+  endfunction
+
+  // Under the request rule a client is read before its credit passes the
+  // limit. Reading the earliest deadline within one lap of the clients keeps
+  // every client inside, because the clients' rates add up to less than one
+  // word a cycle.
+  function automatic int urgent_client();
+    int  choice;
+    real soonest;
+    choice = -1;
+    soonest = real'(clients);
+    for (int client = 0; client < clients; client++) begin
+      real deadline;
+      if (client == stopped_client || read_rate[client] == 0.0 || credit[client] < 1.0) continue;
+      deadline = (real'(framer_limit) - credit[client]) / read_rate[client];
+      if (deadline < soonest) begin
+        soonest = deadline;
+        choice = client;
+      end
+    end
+    return choice;
+  endfunction
+
   function automatic int choose_read(int cycle);
     int  choice;
     int  forced;
@@ -298,6 +389,14 @@ module depth_search;
 
     forced = largest_credit(-1, real'(framer_slack));
     choice = -1;
+
+    if (framer_limit > 0) begin
+      choice = urgent_client();
+      if (choice >= 0) begin
+        framer_issued[choice]++;
+        return choice;
+      end
+    end
 
     case (framer_policy)
 
@@ -340,6 +439,10 @@ module depth_search;
       // Every client on the run's bank, then the other bank
       FRAMER_BANK_RUNS: begin
         choice = bank_run_choice();
+      end
+
+      FRAMER_GATHERED: begin
+        choice = gathered_choice();
       end
 
       // Gather every client on an even word, then read them all back to back
@@ -445,6 +548,9 @@ module depth_search;
       write_pointer[client] = committed[client];
       read_pointer[client] = 0;
       framer_issued[client] = 0;
+      balance[client] = 0.0;
+      balance_low[client] = 0.0;
+      balance_high[client] = 0.0;
       queued[client] = 0;
       credit[client] = 0.0;
       for (int slot = 0; slot < HISTORY; slot++) begin
@@ -463,6 +569,7 @@ module depth_search;
     end
     queue_count = 0;
     run_bank = 0;
+    draining = 0;
     burst_active = 0;
     burst_wait = 0;
     column = random_below(OH_PERIOD);
@@ -495,6 +602,8 @@ module depth_search;
     result_fill_min = words;
     result_fill_max = 0;
     result_held_over = -words;
+    result_band = 0.0;
+    result_outside = 0;
     result_errors = 0;
 
     measure_start = from_empty ? 0 : SETTLE_CYCLES;
@@ -706,8 +815,29 @@ module depth_search;
         end
         else begin
           if (measuring) result_underflow++;
-          if (framer_policy == FRAMER_BANK_RUNS) underflow_client[(cycle + 4) % HISTORY] = read_client;
+          if (framer_policy >= FRAMER_BANK_RUNS) underflow_client[(cycle + 4) % HISTORY] = read_client;
         end
+      end
+
+      // Words read against the client's rate, over every window since the
+      // measurement started or since the client's last underflow
+      for (int client = 0; client < clients; client++) begin
+        balance[client] += read_rate[client];
+        if (client == read_client && read_bank >= 0) balance[client] -= 1.0;
+        if (client == read_client && read_bank < 0 || cycle == measure_start) begin
+          balance_low[client] = balance[client];
+          balance_high[client] = balance[client];
+        end
+        if (balance[client] < balance_low[client]) balance_low[client] = balance[client];
+        if (balance[client] > balance_high[client]) balance_high[client] = balance[client];
+        if (measuring && client != stopped_client && balance_high[client] - balance_low[client] > result_band) begin
+          result_band = balance_high[client] - balance_low[client];
+        end
+      end
+      if (measuring && framer_limit > 0 && result_band > real'(framer_limit) && !result_outside) begin
+        $display("ERROR case %0d cycle %0d: framer outside the request rule", case_number, cycle);
+        result_errors++;
+        result_outside = 1;
       end
 
       // Payload writes, oldest first
@@ -894,11 +1024,11 @@ module depth_search;
     end
 
     total_errors += result_errors;
-    line = $sformatf("case %0d %s %s acc %0d client %0d queue %0d stall %0d lost %0d lost_stopped %0d wraps %0d inserted %0d deleted %0d underflow %0d fill %0d..%0d held_over %0d errors %0d",
+    line = $sformatf("case %0d %s %s acc %0d client %0d queue %0d stall %0d lost %0d lost_stopped %0d wraps %0d inserted %0d deleted %0d underflow %0d fill %0d..%0d held_over %0d band %0.2f errors %0d",
                      case_number, case_label, setting_text(), result_acc, result_acc_client,
                      result_queue, result_stall, result_lost, result_lost_stopped, result_wraps,
                      result_inserted, result_deleted, result_underflow, result_fill_min,
-                     result_fill_max, result_held_over, result_errors);
+                     result_fill_max, result_held_over, result_band, result_errors);
     $display("%s", line);
 
     // Where the lost blocks went
@@ -914,7 +1044,13 @@ module depth_search;
         family_lost_idle[case_label] = 0;
         family_lost_data[case_label] = 0;
         family_deleted[case_label] = 0;
+        family_acc[case_label] = 0;
+        family_queue[case_label] = 0;
+        family_band[case_label] = 0.0;
       end
+      if (result_acc > family_acc[case_label]) family_acc[case_label] = result_acc;
+      if (result_queue > family_queue[case_label]) family_queue[case_label] = result_queue;
+      if (result_band > family_band[case_label]) family_band[case_label] = result_band;
       family_cases[case_label]++;
       if (result_lost > 0) family_loss_cases[case_label]++;
       family_lost_idle[case_label] += result_lost_idle;
@@ -1050,6 +1186,8 @@ module depth_search;
     start_fill = 28;
     stopped_client = -1;
     from_empty = 0;
+    framer_gather = 0;
+    framer_limit = 0;
   endtask
 
   task automatic random_settings();
@@ -1070,6 +1208,8 @@ module depth_search;
   int          planned_lanes [MAX_PLANNED];
   int          planned_framer [MAX_PLANNED];
   int          planned_slack [MAX_PLANNED];
+  int          planned_gather [MAX_PLANNED];
+  int          planned_limit [MAX_PLANNED];
   int          planned_residue [MAX_PLANNED];
   int          planned_idle [MAX_PLANNED];
   int          planned_offset [MAX_PLANNED];
@@ -1089,6 +1229,8 @@ module depth_search;
     planned_lanes[planned_count] = lane_pattern;
     planned_framer[planned_count] = framer_policy;
     planned_slack[planned_count] = framer_slack;
+    planned_gather[planned_count] = framer_gather;
+    planned_limit[planned_count] = framer_limit;
     planned_residue[planned_count] = residue_mode;
     planned_idle[planned_count] = idle_percent;
     planned_offset[planned_count] = offset_ppm;
@@ -1106,6 +1248,8 @@ module depth_search;
     lane_pattern = planned_lanes[index];
     framer_policy = planned_framer[index];
     framer_slack = planned_slack[index];
+    framer_gather = planned_gather[index];
+    framer_limit = planned_limit[index];
     residue_mode = planned_residue[index];
     idle_percent = planned_idle[index];
     offset_ppm = planned_offset[index];
@@ -1116,11 +1260,13 @@ module depth_search;
     case_label = planned_label[index];
   endtask
 
+  // Worst calendars, kept for the rule families
+  int          refine_count;
+  int          refine_calendar [2 * TOP_CALENDARS + 1][SLOTS];
+  int          rule_limit;
+
   // Refinement, rate adaptation, start-up and stopped clients on the worst calendars
   task automatic plan_refined(int base_seed);
-
-    int refine_count;
-    int refine_calendar [2 * TOP_CALENDARS + 1][SLOTS];
 
     // Worst calendars under every setting
     case_label = "refine";
@@ -1218,6 +1364,116 @@ module depth_search;
     end
   endtask
 
+  // Every order held inside the request rule, the gathered one at each level
+  task automatic plan_rule_orders(string label, int base_seed, int seeds);
+    int stored [SLOTS];
+    for (int slot = 0; slot < SLOTS; slot++) stored[slot] = calendar[slot];
+    for (int variant = 0; variant < FRAMER_GATHERED + rule_limit - 1; variant++) begin
+      for (int pattern = LANES_FIXED; pattern <= LANES_RANDOM; pattern++) begin
+        for (int phase = RESIDUE_RANDOM; phase <= RESIDUE_CONVERGE; phase++) begin
+          for (int repeat_seed = 0; repeat_seed < seeds; repeat_seed++) begin
+            default_settings();
+            for (int slot = 0; slot < SLOTS; slot++) calendar[slot] = stored[slot];
+            case_label = label;
+            framer_policy = (variant < FRAMER_GATHERED) ? variant : FRAMER_GATHERED;
+            framer_gather = (variant < FRAMER_GATHERED) ? 0 : variant - FRAMER_GATHERED + 1;
+            framer_slack = rule_limit;
+            framer_limit = rule_limit;
+            lane_pattern = pattern;
+            residue_mode = phase;
+            case_seed = base_seed * 2750159 + planned_count;
+            plan_case(0);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic load_calendar(string text);
+    for (int slot = 0; slot < SLOTS; slot++) calendar[slot] = int'(text[slot]) - int'("0");
+  endtask
+
+  // Families run again with the framer inside the request rule
+  task automatic plan_rule(int base_seed);
+    int earlier_count;
+    int gather;
+
+    // Named calendars and the refined ones under every order
+    clear_calendar();
+    load_calendar(GATHER_LOSS_CALENDAR);
+    plan_rule_orders("rule_named", base_seed, 2);
+    load_calendar(WRITE_QUEUE_CALENDAR);
+    plan_rule_orders("rule_named", base_seed, 2);
+    load_calendar(BANK_RUN_CALENDAR);
+    plan_rule_orders("rule_named", base_seed, 2);
+
+    // Calendars of review findings R1 and R3
+    for (int slot = 0; slot < SLOTS; slot++) calendar[slot] = 0;
+    for (int client = 1; client < clients; client++) calendar[31 + client] = client;
+    plan_rule_orders("rule_named", base_seed, 2);
+    clear_calendar();
+    for (int slot = 0; slot < SLOTS - SLOTS % clients; slot++) calendar[slot] = slot % clients;
+    plan_rule_orders("rule_named", base_seed, 2);
+    for (int entry = 0; entry < refine_count; entry++) begin
+      for (int slot = 0; slot < SLOTS; slot++) calendar[slot] = refine_calendar[entry][slot];
+      plan_rule_orders("rule_refine", base_seed, 1);
+    end
+
+    // Gathered reads on the calendar of every earlier case but the refined
+    // ones, each gather level in turn
+    earlier_count = planned_count;
+    gather = 0;
+    for (int index = 0; index < earlier_count; index++) begin
+      if (planned_label[index] == "refine" || planned_label[index].substr(0, 4) == "rule_"
+          || planned_stopped[index] >= 0 || planned_idle[index] > 0) continue;
+      default_settings();
+      for (int slot = 0; slot < SLOTS; slot++) calendar[slot] = planned_calendar[index][slot];
+      case_label = "rule_gathered";
+      framer_policy = FRAMER_GATHERED;
+      framer_gather = 1 + gather % (rule_limit - 1);
+      framer_slack = rule_limit;
+      framer_limit = rule_limit;
+      lane_pattern = LANES_RANDOM;
+      residue_mode = gather % 3;
+      case_seed = base_seed * 3367900 + planned_count;
+      plan_case(0);
+      gather++;
+    end
+
+    // Rate adaptation and start-up on the refined calendars, read gathered
+    for (int entry = 0; entry < refine_count; entry++) begin
+      for (int content = 0; content < 2; content++) begin
+        for (int direction = 0; direction < 2; direction++) begin
+          default_settings();
+          for (int slot = 0; slot < SLOTS; slot++) calendar[slot] = refine_calendar[entry][slot];
+          case_label = "rule_adapt";
+          idle_percent = (content == 0) ? 30 : 100;
+          offset_ppm = (direction == 0) ? 10000 : -10000;
+          start_fill = (direction == 0) ? THRESH_LOW : 2 * (PAYLOAD_ROWS / clients) - THRESH_HIGH_GAP;
+          framer_policy = FRAMER_GATHERED;
+          framer_gather = 1 + (content + direction) % (rule_limit - 1);
+          framer_slack = rule_limit;
+          framer_limit = rule_limit;
+          lane_pattern = LANES_RANDOM;
+          case_seed = base_seed * 5800079 + planned_count;
+          plan_case(0);
+        end
+      end
+      default_settings();
+      for (int slot = 0; slot < SLOTS; slot++) calendar[slot] = refine_calendar[entry][slot];
+      case_label = "rule_startup";
+      idle_percent = 90;
+      from_empty = 1;
+      framer_policy = FRAMER_GATHERED;
+      framer_gather = 1 + entry % (rule_limit - 1);
+      framer_slack = rule_limit;
+      framer_limit = rule_limit;
+      lane_pattern = LANES_RANDOM;
+      case_seed = base_seed * 7368787 + planned_count;
+      plan_case(0);
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Search
   // --------------------------------------------------------------------------
@@ -1234,6 +1490,7 @@ module depth_search;
     string option;
     bit    replay;
     bit    refined;
+    bit    ruled;
 
     clients = 6;
     acc_depth = ACC_DEPTH;
@@ -1287,9 +1544,11 @@ module depth_search;
     void'($value$plusargs("cycles=%d", measure_cycles));
     void'($value$plusargs("write_rule=%d", write_rule));
     void'($value$plusargs("insert_limit=%d", insert_limit));
+    rule_limit = REQUEST_LIMIT;
+    void'($value$plusargs("rule_limit=%d", rule_limit));
     write_limit = (write_rule == WRITE_PER_BANK) ? 2 : 1;
     if (clients < 4 || clients > MAX_CLIENTS || acc_depth >= ACC_RING - 8 || queue_depth > MAX_QUEUE
-        || write_rule < WRITE_IN_ORDER || write_rule > WRITE_HEAD_PAIRS) begin
+        || write_rule < WRITE_IN_ORDER || write_rule > WRITE_HEAD_PAIRS || rule_limit == 1 || rule_limit < 0) begin
       $display("ERROR settings out of range");
       $finish;
     end
@@ -1320,6 +1579,7 @@ module depth_search;
           "lockstep": framer_policy = FRAMER_LOCKSTEP;
           "burst":    framer_policy = FRAMER_BURST;
           "bank_runs": framer_policy = FRAMER_BANK_RUNS;
+          "gathered":  framer_policy = FRAMER_GATHERED;
           default:    framer_policy = FRAMER_SMOOTH;
         endcase
       end
@@ -1331,6 +1591,8 @@ module depth_search;
         endcase
       end
       void'($value$plusargs("slack=%d", framer_slack));
+      void'($value$plusargs("gather=%d", framer_gather));
+      void'($value$plusargs("limit=%d", framer_limit));
       void'($value$plusargs("idle=%d", idle_percent));
       void'($value$plusargs("offset=%d", offset_ppm));
       void'($value$plusargs("start=%d", start_fill));
@@ -1472,11 +1734,20 @@ module depth_search;
     // The case runs from this one call, because Verilator copies a task into
     // every call site and each copy adds minutes to the C++ build.
     refined = replay;
+    ruled = replay || rule_limit == 0;
     forever begin
       if (case_number == planned_count) begin
-        if (refined) break;
-        plan_refined(base_seed);
-        refined = 1;
+        if (!refined) begin
+          plan_refined(base_seed);
+          refined = 1;
+        end
+        else if (!ruled) begin
+          plan_rule(base_seed);
+          ruled = 1;
+        end
+        else begin
+          break;
+        end
         continue;
       end
       load_case(case_number);
@@ -1491,9 +1762,10 @@ module depth_search;
     $display("worst queue %0d : %s", worst_queue, worst_queue_text);
     $display("worst stall %0d : %s", worst_stall, worst_stall_text);
     foreach (family_cases[label]) begin
-      $display("family %-12s cases %5d with_loss %4d lost_idle %7d lost_data %7d deleted %8d",
+      $display("family %-13s cases %5d with_loss %4d lost_idle %7d lost_data %7d deleted %8d acc %3d queue %3d band %5.2f",
                label, family_cases[label], family_loss_cases[label], family_lost_idle[label],
-               family_lost_data[label], family_deleted[label]);
+               family_lost_data[label], family_deleted[label], family_acc[label], family_queue[label],
+               family_band[label]);
     end
     $finish;
   end
