@@ -97,9 +97,12 @@ $(eval $(call stage,6_shift,flow/repair.tcl,6_repair.odb,REPAIR_MODE=shift,const
 $(eval $(call stage,7_grt,flow/route_global.tcl,6_shift.odb))
 $(eval $(call stage,7_route,flow/route_detail.tcl,7_grt.odb))
 
-# The router runs at its own fixed thread count, so its result repeats.
+# The routers run at their own fixed thread counts, so their results
+# repeat. The detailed router's memory grows with its threads: at 8 it
+# held 44 GB in its first iteration and was stopped by the kernel's
+# out-of-memory killer on a 48 GB machine.
 THREADS_7_grt   := $(ROUTE_THREADS)
-THREADS_7_route := $(ROUTE_THREADS)
+THREADS_7_route := 6
 
 # ============================================================================
 # Checks

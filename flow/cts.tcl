@@ -369,82 +369,30 @@ proc mean {values} {
 }
 
 # ============================================================================
-# SRAM clock pins
-# ============================================================================
-
-# Each SRAM gets a strong buffer beside its clock pin, fed from the net
-# that drives the nearest register leaf, so it is clocked one buffer after
-# the leaf's own driver, as the registers are. The pin's load is about
-# that of 40 registers.
-set leaves {}
-foreach iterm [tree_sinks $core_net 0] {
-  set net [$iterm getNet]
-  set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
-  if {[string match BUF* [[$driver getMaster] getName]] && ![dict exists $leaves $net]} {
-    dict set leaves $net $driver
-  }
-}
-foreach iterm $sram_pins {
-  set box   [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest_distance inf
-  dict for {net driver} $leaves {
-    lassign [$driver getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set feed [[$driver findITerm A] getNet]
-      set nearest_distance $distance
-    }
-  }
-  set name [string map {/u_macro {} / _ \\ {} [ {} ] {} . _} [[$iterm getInst] getName]]
-  set buffer [new_buffer clock_sram_$name $root_master $feed $pin_x $pin_y]
-  $iterm connect [[$buffer findITerm Y] getNet]
-  puts [format "%s fed from %s" [[$iterm getInst] getName] [$feed getName]]
-}
-
-# An SRAM pin carries the load of about 40 registers, so its buffer can
-# still arrive late. Such a buffer moves up the tree one level at a time
-# until the macro is clocked within 15 ps of the mean of the registers.
-estimate_parasitics -placement
-set register_mean [mean [arrivals [tree_sinks $core_net] slow]]
-for {set round 0} {$round < 3} {incr round} {
-  set moved 0
-  foreach iterm $sram_pins {
-    set late [expr {[mean [arrivals [list $iterm] slow]] - $register_mean}]
-    set buffer [lindex [lmap term [[$iterm getNet] getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
-    set feed   [[$buffer findITerm A] getNet]
-    set parent [lindex [lmap term [$feed getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
-    if {$late > 15 && [string match clkbuf_* [$parent getName]]} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect [[$parent findITerm A] getNet]
-      incr moved
-    }
-  }
-  if {!$moved} {
-    break
-  }
-  estimate_parasitics -placement
-}
-foreach iterm $sram_pins {
-  puts [format "%s clocked %.1f ps after the register mean" [[$iterm getInst] getName] \
-    [expr {[mean [arrivals [list $iterm] slow]] - $register_mean}]]
-}
-
-# ============================================================================
 # Leaf balance
 # ============================================================================
 
-# Gate clones with one or two registers drive almost no load and arrive
-# early. Each leaf (a clock gate, or a buffer that drives registers) that
-# arrives more than 30 ps before the register mean gets up to three delay
-# buffers in front of it, one for each 25 ps of lead beyond 10 ps. Late leaves are left as built, because feeding them from
-# higher up loads the trunk and delays every other branch.
+# The tree builder leaves the core leaves spread over about 80 ps at SS,
+# early near the east root and late in the west band, and no single
+# branch holds the spread. The window is set by the late end, the register
+# arrival that only 0.5% of the registers exceed, and every leaf (a clock
+# gate, or a buffer that drives registers) that arrives more than 50 ps
+# before it gets up to three delay buffers in front of it, one for each
+# 25 ps. Late leaves are left as built, because feeding them from higher
+# up loads the trunk and delays every other branch.
 set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set window_width 50.0
+# A buffer that drives tree buffers besides registers is not a leaf, since
+# a delay in front of it would move its whole subtree.
 proc leaf_registers {inst} {
   set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? [$term getNet] : [continue]}}] 0]
   if {$output eq "" || $output eq "NULL"} {
     return {}
+  }
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal] && [regexp {^(BUF|ICG)} [[[$term getInst] getMaster] getName]]} {
+      return {}
+    }
   }
   return [lmap term [$output getITerms] {
     expr {[[$term getMTerm] getName] eq "CLK" && [string match SDFH* [[[$term getInst] getMaster] getName]] ? $term : [continue]}
@@ -463,21 +411,23 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-set register_mean [mean [arrivals [concat {*}[dict values $leaf_cells]] slow]]
+set register_times [lsort -real [arrivals [concat {*}[dict values $leaf_cells]] slow]]
+set late_edge [lindex $register_times [expr {int(0.995 * ([llength $register_times] - 1))}]]
+set window_low [expr {$late_edge - $window_width}]
 set early {}
 dict for {inst registers} $leaf_cells {
-  set lead [expr {$register_mean - [mean [arrivals $registers slow]]}]
-  if {$lead > 30} {
-    dict set early $inst [expr {min(3, int(round(($lead - 10) / 25.0)))}]
+  set lead [expr {$window_low - [mean [arrivals $registers slow]]}]
+  if {$lead > 0} {
+    dict set early $inst [expr {min(3, int(ceil($lead / 25.0)))}]
   }
 }
-set delayed 0
-dict for {inst count} $early {
+
+proc delay_in_front {inst count prefix} {
   for {set step 0} {$step < $count} {incr step} {
     set input [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK} ? $term : [continue]}}] 0]
-    set name clock_leaf_delay_[incr delayed]
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    set net    [odb::dbNet_create $block $name]
+    set name ${prefix}_[incr ::delayed]
+    set buffer [odb::dbInst_create $::block $::delay_master $name]
+    set net    [odb::dbNet_create $::block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$input getNet]
     [$buffer findITerm Y] connect $net
@@ -486,7 +436,104 @@ dict for {inst count} $early {
     place_at $buffer {*}[$inst getLocation]
   }
 }
-puts "leaf balance: $delayed early leaves delayed"
+
+set delayed 0
+dict for {inst count} $early {
+  delay_in_front $inst $count clock_leaf_delay
+}
+puts [format "leaf balance: window %.1f to %.1f ps, %d early leaves delayed by %d buffers" \
+  $window_low $late_edge [dict size $early] $delayed]
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# The macros need about 50 ps of hold at every corner, and the payload
+# read launches at the SRAM clock into the early framer-port branch, so an
+# SRAM is clocked at the early edge of the register window, not at its
+# mean. Each SRAM pin gets a BUFx24 beside it, fed by a BUFx4 tap on the
+# tree net within 60 um whose arrival suits the window's edge. The small
+# tap keeps the pin's load, about that of 40 registers, off the trunk: a
+# strong buffer hung there directly slowed the west leaves by 20 ps.
+set sram_target [expr {$window_low + 5.0}]
+set tap_master  [$db findMaster BUFx4_ASAP7_75t_SL]
+set tap_reach   [expr {60 * $dbu}]
+
+proc net_arrival {net} {
+  set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  return [mean [arrivals [list $driver] slow]]
+}
+
+estimate_parasitics -placement
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [clock_port_of $inst] eq "core_clk"} {
+    set net [[$inst findITerm Y] getNet]
+    if {![catch {net_arrival $net} time]} {
+      dict set tree_nets $net [list $time {*}[$inst getLocation]]
+    }
+  }
+}
+
+# First guess of the tap and buffer delay, corrected once from the result
+set sram_offset {}
+foreach iterm $sram_pins {
+  dict set sram_offset $iterm 60.0
+}
+set sram_taps {}
+for {set round 0} {$round < 2} {incr round} {
+  foreach iterm $sram_pins {
+    set box   [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best_error inf
+    dict for {net info} $tree_nets {
+      lassign $info time net_x net_y
+      if {abs($net_x - $pin_x) + abs($net_y - $pin_y) > $tap_reach} {
+        continue
+      }
+      set error [expr {abs($time + [dict get $sram_offset $iterm] - $sram_target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set feed $net
+      }
+    }
+    if {$best_error == inf} {
+      utl::error FLW 63 "no core tree net within 60 um of [[$iterm getInst] getName]"
+    }
+    set name [string map {/u_macro {} / _ \\ {} [ {} ] {} . _} [[$iterm getInst] getName]]
+    if {$round == 0} {
+      set tap    [new_buffer clock_sram_tap_$name $tap_master $feed {*}[lrange [dict get $tree_nets $feed] 1 2]]
+      set buffer [new_buffer clock_sram_$name $root_master [[$tap findITerm Y] getNet] $pin_x $pin_y]
+      $iterm connect [[$buffer findITerm Y] getNet]
+      dict set sram_taps $iterm $tap
+    } else {
+      set tap [dict get $sram_taps $iterm]
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $feed
+      place_at $tap {*}[lrange [dict get $tree_nets $feed] 1 2]
+    }
+  }
+  estimate_parasitics -placement
+  foreach iterm $sram_pins {
+    set feed [[[dict get $sram_taps $iterm] findITerm A] getNet]
+    dict set sram_offset $iterm [expr {[mean [arrivals [list $iterm] slow]] - [lindex [dict get $tree_nets $feed] 0]}]
+  }
+}
+
+# A pin still more than 15 ps ahead of the edge gets delay buffers in
+# front of its tap, one for each 25 ps.
+foreach iterm $sram_pins {
+  set lead [expr {$window_low - [mean [arrivals [list $iterm] slow]]}]
+  if {$lead > 15} {
+    delay_in_front [dict get $sram_taps $iterm] [expr {min(3, int(round($lead / 25.0)))}] clock_sram_delay
+  }
+}
+estimate_parasitics -placement
+foreach iterm $sram_pins {
+  puts [format "%s clocked %.1f ps after the window's early edge, fed from %s" [[$iterm getInst] getName] \
+    [expr {[mean [arrivals [list $iterm] slow]] - $window_low}] [[[[dict get $sram_taps $iterm] findITerm A] getNet] getName]]
+}
 
 # ============================================================================
 # Framer-port branch
@@ -674,6 +721,21 @@ foreach port {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk} {
     }
   }
 }
+# Earliest and latest core leaves at SS, which name the branches that
+# hold the ends of the skew
+set leaf_means {}
+dict for {inst registers} $leaf_cells {
+  lassign [$inst getLocation] x y
+  lappend leaf_means [list [mean [arrivals $registers slow]] [$inst getName] [llength $registers] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+set leaf_means [lsort -real -index 0 $leaf_means]
+foreach {label range} {earliest {0 4} latest {end-4 end}} {
+  foreach leaf [lrange $leaf_means {*}$range] {
+    puts [format "%-8s leaf %6.1f ps  %-60s %3d registers at %.1f, %.1f um" $label {*}$leaf]
+  }
+}
+
 set framer_times [arrivals $framer_sinks slow]
 puts [format "framer-port registers at SS: %.1f to %.1f ps" \
   [tcl::mathfunc::min {*}$framer_times] [tcl::mathfunc::max {*}$framer_times]]

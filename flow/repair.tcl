@@ -40,21 +40,72 @@ if {$mode eq "func"} {
 }
 
 # ============================================================================
+# Framer request registers
+# ============================================================================
+
+# The request registers sit on the early framer-port branch, about 200 ps
+# ahead of the payload buffer registers that they feed, so every path from
+# them is short of hold by about that much. Their delay goes in once, on
+# each request net ahead of its fan-out, as much as the hold need at FF
+# asks and the setup room of the register's paths at SS allows. An
+# endpoint still short after that is treated with the others below.
+set hold_margin  15.0
+set hold_buffer  [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0]
+# A BUFx2 hold buffer in a chain took 14.6 ps at FF (11.3 at least) and
+# 31.7 ps at SS on average in the repaired database of record
+# 2026-12-24-f. The need is counted at 12 ps a buffer, the setup cost at 30.
+set buffer_delay {fast 12.0 slow 30.0}
+
+if {$mode eq "func"} {
+  set request_registers [get_cells u_framer_port/rq_*]
+  if {[llength $request_registers] != 4} {
+    utl::error FLW 110 "found [llength $request_registers] framer request registers, not 4"
+  }
+  set dbu [$block getDefUnits]
+  set request_buffers 0
+  foreach register $request_registers {
+    set name  [get_full_name $register]
+    set inst  [sta::sta_to_db_inst $register]
+    set hold  [get_property [lindex [find_timing_paths -from $register -path_delay min -corner fast] 0] slack]
+    set setup [get_property [lindex [find_timing_paths -from $register -path_delay max -corner slow] 0] slack]
+    set need  [expr {int(ceil(($hold_margin - $hold) / [dict get $buffer_delay fast]))}]
+    set room  [expr {int(floor(($setup - 20.0) / (1.05 * [dict get $buffer_delay slow])))}]
+    set count [expr {max(0, min(16, $need, $room))}]
+
+    # The QN-only scan flop drives one inverter, whose net fans out.
+    set request_net [get_nets -of_objects [get_pins -of_objects $register -filter "direction==output"]]
+    set load_pins [get_pins -of_objects $request_net -filter "direction==input"]
+    if {[llength $load_pins] == 1 && [string match INV* [get_property [get_cells -of_objects $load_pins] ref_name]]} {
+      set request_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $load_pins] -filter "direction==output"]]
+      set load_pins [get_pins -of_objects $request_net -filter "direction==input"]
+    }
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      incr request_buffers
+      insert_buffer -buffer_cell $hold_buffer -load_pins $load_pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_request_$request_buffers -net_name hold_request_net_$request_buffers
+    }
+    puts [format "%s: hold %.1f ps at FF, setup %.1f ps at SS, %d buffers on %s" \
+      $name $hold $setup $count [get_full_name $request_net]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ============================================================================
 # Hold, at both corners
 # ============================================================================
 
 # repair_timing -hold retimes the block after each buffer and took over an
 # hour for about 12,000 endpoints. Every endpoint short of the margin
 # therefore first gets BUFx2 cells at its pin, as many as its need at either
-# corner asks (about 9 ps each at FF, 14 at SS) and its setup slack at SS
+# corner asks and its setup slack at SS
 # allows, all planned from one timing pass. In shift mode only scan inputs
 # are treated so, because the func setup slack of a D pin is not loaded
 # there. Output ports and what remains are left to repair_timing. The
 # margin leaves room for the difference between placement estimates and
 # extracted wires.
-set hold_margin  15.0
-set hold_buffer  [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0]
-set buffer_delay {fast 9.0 slow 14.0}
 
 set hold_need [dict create]
 foreach corner {fast slow} {
@@ -100,6 +151,15 @@ puts "hold buffers at endpoints in $mode mode: $hold_buffers at [llength $hold_p
 detailed_placement
 estimate_parasitics -placement
 
+# In shift mode every output is timed for hold against the mean register
+# arrival of scan_clk, about 215 ps after the early framer-port branch
+# launches at SS. The delay that this would need at the framer outputs
+# takes them past their functional budget of 306 ps from the core_clk pin,
+# so their shift-mode hold is left unrepaired here and stands as an open
+# item of the sign-off run.
+if {$mode eq "shift"} {
+  set_false_path -hold -to [get_ports {fr_ready fr_rsp_*}]
+}
 repair_timing -hold -hold_margin $hold_margin
 set cells_repair [llength [$block getInsts]]
 

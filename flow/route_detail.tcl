@@ -11,8 +11,6 @@ set_propagated_clock [all_clocks]
 
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -droute_end_iter 64 \
   -or_seed 1 \
   -drc_report_iter_step 5 \
@@ -23,8 +21,6 @@ detailed_route \
 if {[repair_antennas -ratio_margin 10]} {
   detailed_route \
     -output_drc $build_dir/reports/route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 64 \
     -or_seed 1 \
     -verbose 1

@@ -23,8 +23,22 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # ============================================================================
 
 pin_access
-global_route -congestion_iterations 60 \
+
+# global_route stops on overflow left after its congestion iterations. Its
+# congestion table is read back, so the overflow is printed and a table
+# that can't be read stops the stage too.
+utl::teeStringBegin
+global_route -congestion_iterations 60 -verbose \
   -congestion_report_file $build_dir/reports/congestion.rpt
+set route_messages [utl::teeStringEnd]
+write_db $build_dir/7_grt_routed.odb
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_messages -> overflow]} {
+  utl::error FLW 90 "no total overflow in the congestion table of global_route"
+}
+puts "global route overflow: $overflow"
+if {$overflow > 0} {
+  utl::error FLW 91 "global route left $overflow overflow"
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -42,10 +56,16 @@ set_case_analysis 0 [get_ports {test_mode scan_en scan_in*}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
+write_db $build_dir/7_grt_design.odb
 
+# Each repair move reroutes the touched nets, and one pass over 621
+# endpoints took about 25 minutes at 8 threads. Repair is one pass here,
+# with a progress line every iteration. A bound on the iterations would be
+# tighter, but repair_timing stopped with an assertion in its journal
+# (odb::dbDatabase::commitEco) when it reached one.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 10
+repair_timing -setup -repair_tns 100 -max_passes 1 -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 10 -max_passes 1 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
