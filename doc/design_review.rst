@@ -193,3 +193,53 @@ below in its worst paths.
      - Serious
      - A pop of three only meets a level of ``INSERT_LIMIT`` + 3 or less, so no block is ever refused by it. The write enables and the room are decoded from the pop alone, and an assertion in the accumulator checks the premise (specification, section 3.5).
      - Every bench run (assertion); ``make bench-cases`` (forced insertion fails it); repair stage record
+
+The fourth review read the third netlist's tree, repair and global route
+(runs/ record 2026-12-24-f), the repair and route stages and the pending
+list, and found the cases below. The figures of the fixes come from runs/
+record 2026-12-24-g.
+
+.. list-table:: Fourth review, third netlist, tree, repair and global route
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Hold was padded, not removed: 18,748 ``BUFx2`` at 10,838 endpoints. The SRAM inputs (1,022 and 304 endpoints), the gearbox word into the write queue (670) and the framer request registers into the payload buffer (about 90, -98.8 ps at FF) each had a cause in the tree.
+     - Serious
+     - Each SRAM clock pin is clocked at the early edge of the register window through a small tap on the tree (specification, section 10.1). The request registers' delay goes once on each request net ahead of its fan-out. The hold buffer's delay is taken from the repaired database (14.6 ps at FF, 31.7 ps at SS), not from an estimate. The margin of 15 ps is not yet derived from extracted parasitics.
+     - Repair stage record, hold buffers by class; hold at FF and SS in the sign-off run (not yet run)
+   * - D2
+     - Hold buffers cost 74.0 ps of setup at ``u_payload_buf/read_row[17]``, which took eight of them.
+     - Serious
+     - The setup room of an endpoint counted 14 ps a buffer at SS against 31.7 ps measured. It now counts 30 ps, and the request class that held the endpoint is delayed at its source.
+     - Repair stage record: setup -11.6 ps after hold repair, at an SRAM write data pin
+   * - D3
+     - ``fr_rsp_data[201]`` read -262.4 ps at global route.
+     - Serious
+     - The path held nine hold buffers that shift-mode repair put on every framer output, because the shift constraints count the output hold from the mean register arrival of ``scan_clk`` while the framer-port branch launches about 215 ps earlier. Shift-mode repair now leaves the framer outputs, and their shift-mode hold stands open (signoff/pending), since the delay that it needs breaks the functional budget of 306 ps from the pin.
+     - Global route record; func and shift timing in the sign-off run (not yet run)
+   * - D4
+     - Global route printed no overflow, and its setup repair ran 35 minutes without a second pass or a saved database.
+     - Serious
+     - The stage reads the congestion table, prints the overflow and stops on any. It saves the database after routing and after design repair, and repairs in one pass with a progress line. A bound on iterations crashed ``repair_timing``, so it is not used.
+     - Global route record: overflow 0 on the database of record f
+   * - D5
+     - The core tree had 80.3 ps of skew at SS before repair against its plan of 60 ps.
+     - Serious
+     - Leaves more than 50 ps ahead of the late edge of the register arrivals get delay buffers, a buffer that also drives tree buffers is never delayed, and the stage names its five earliest and latest leaves.
+     - Tree stage record: 67.6 ps at SS, 63.3 ps at FF; the plan is still missed by 7.6 ps
+   * - D6
+     - A framer that gathers credit and reads in bank runs loses blocks, and the interface allowed any client in any cycle.
+     - Serious
+     - The interface states the request rule (section 2.4), the depth search runs orders inside it, and the gathered order leaves the rule.
+     - ``make model``; ``tests/cases/framer_rule.sh``
+   * - D7
+     - The long runs counted for mutants and coverage only as extra benches, and CI took about 55 minutes.
+     - Minor
+     - The main bench reaches both bars alone, the long runs moved to ``make long-runs`` under ``make signoff``, and coverage is in CI.
+     - ``make ci-bench``: 29 of 30, 18 of 20, lines 99.4%, branches 99.0%, 10 min 20 s

@@ -1439,11 +1439,24 @@ drives its registers directly, so a gated register is clocked one gate
 delay after a leaf buffer. The 464 gates of the netlist become about 1,900
 gates, every one of them open in shift mode.
 
+The leaves left by the builder spread over about 80 ps at SS, early near
+the east root and late in the west band (runs/ record 2026-12-24-g). The
+late edge of the register window is the arrival that only 0.5% of the
+registers exceed, and every leaf that arrives more than 50 ps before it
+gets up to three ``BUFx4`` delay buffers in front, one for each 25 ps. A
+leaf is a clock gate or buffer that drives registers and no tree buffer,
+because a delay in front of a buffer that also drives tree buffers would
+move its whole subtree. Late leaves are left as built.
+
 The SRAM clock pins are taken off the port net before the tree is built,
 because the tree builder would give the macros a tree of their own, clocked
-ahead of the registers. Each SRAM then gets a ``BUFx24`` beside its clock
-pin, fed from the net that drives the nearest register leaf, so the macro
-is clocked with the registers about it. The SRAMs belong to the core skew
+ahead of the registers. The macros need about 50 ps of hold at every
+corner, and the payload read launches at the SRAM clock into the early
+framer-port branch, so each SRAM is clocked at the early edge of the
+register window, 50 ps before its late edge. Each SRAM gets a ``BUFx24``
+beside its clock pin, fed by a ``BUFx4`` tap on the tree net within 60 um
+whose arrival suits that edge. The small tap keeps the pin's load, about
+that of 40 registers, off the trunk. The SRAMs belong to the core skew
 group.
 
 The framer-port registers are taken off as well and get an early branch of
@@ -1659,3 +1672,13 @@ follow the order of the macros' read pins, bits b and b + 128 side by side
 (section 9.3), and each response register sits in the east strip at the
 height of its read pin, two to a row, so the wires run straight east. The
 read latency is fixed, so no stage can be added to this path.
+
+In shift mode every output is timed to ``scan_clk`` with its budget counted
+from the mean register arrival, about 300 ps at SS, while a framer output
+launches from the early branch at about 85 ps. A framer output then misses
+hold by about 100 ps at SS and FF, and the delay that would meet it (nine
+``BUFx2`` in run 2026-12-24-f, about 300 ps at SS) takes the output past its
+functional budget of 306 ps from the pin. Both can only hold with a mean
+core insertion below about 280 ps at SS. Shift-mode repair therefore leaves
+the framer outputs, and their shift-mode hold is an open item. During shift
+the framer's own flops capture their scan inputs, not these ports.

@@ -9,8 +9,9 @@ Every run of the flow that decided something is listed below, failed ones
 too, with its record. Timing is at SS in func mode with 5% derates (10% on the
 macros) and estimated wires, with ideal clocks up to detailed placement, so
 hold has a figure only from the clock tree runs. Run f reached global
-routing without printing its overflow, so overflow and DRC have no figure
-yet.
+routing without printing its overflow; read again by the stage of run g,
+its database had no overflow. DRC has no figure yet, because no detailed
+route has finished.
 
 .. table:: Runs
 
@@ -23,6 +24,7 @@ yet.
    2026-12-24-d  4        Clock trees, stopped  -289.3    -464.5    -375.1         n/a       n/a  not kept
    2026-12-24-e  4        Clock trees           -171.5    n/a       n/a            n/a       n/a  29,408 with macros
    2026-12-24-f  4        Global route          -262.4    -64.8     -44.3          n/a       n/a  31,871 with macros
+   2026-12-24-g  4        Repair, both modes    -11.6     -0.018    +3.3           n/a       n/a  31,401 with macros
    ============  =======  ====================  ========  ========  =============  ========  ===  ==================
 
 Records a and b were made while the RTL units were still being integrated,
