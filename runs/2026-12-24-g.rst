@@ -172,13 +172,43 @@ ps from -268.8 in about 20 minutes at 8 threads, and then stopped with an
 assertion in ``odb::dbDatabase::commitEco`` at the bound, so the stage now
 repairs in one pass without that bound.
 
+On this run's database global routing left no overflow either (30.22% of
+the resources used), and the timing with global-route parasitics read as
+below, before and after one pass of repair (8 threads, about 25 minutes
+from the start of the stage).
+
+.. table:: Global route, this run
+
+   ==========================  ===============  ===============
+   Figure                      After routing    After repair
+   ==========================  ===============  ===============
+   Setup WNS, SS               -102.2 ps        -16.9 ps
+   Setup TNS, SS               -4,809.0 ps      -345.3 ps
+   Hold WNS                    -15.8 ps         +2.6 ps
+   Cells added                                  544
+   Design area with macros     31,401 um2       31,489 um2, 62%
+   ==========================  ===============  ===============
+
+Before repair the worst endpoints were the write data of
+``u_payload_buf/u_bank1_low`` (22 endpoints, -102.2 ps), whose path fans a
+queue slot out through a chain of weak buffers (one ``BUFx2`` with 21
+loads takes 247.6 ps) into the SRAM, which is now clocked about 50 ps
+earlier; then the write queue gate enables (-64.2 ps), the residue
+registers (-49.8 ps) and the accumulators' read rows (-49.7 ps). The
+framer outputs read -2.3 ps. After repair the worst endpoint is
+``u_rate_adapt/residue_bits[1]``, and 100 pins in ``g_deskew[3]`` still
+exceed the 320 ps slew limit by up to 104.9 ps, left to the ECO stage.
+``repair_antennas`` found no diode cell in the kit's LEF
+(GRT-0246), so antenna faults can only be fixed by the router.
+
 The detailed route stage had never run: ``detailed_route`` refuses
 ``-bottom_routing_layer`` and ``-top_routing_layer`` (DRT-0509), and the
 layers now come from ``set_routing_layers`` alone. Run on the database of
 record f after design repair at global route, at 8 threads, it finished pin
 access in 8.5 minutes, reached 30% of its first iteration after 31 minutes
 with 57,482 violations at 20%, and was stopped by the kernel's
-out-of-memory killer at 44.7 GB. The detailed router now runs at 6 threads.
+out-of-memory killer at 44.7 GB. The detailed router now runs at 6 threads,
+and this run's database went into it at 21:12.
 
 5. Not run
 ==========

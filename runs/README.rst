@@ -24,7 +24,7 @@ route has finished.
    2026-12-24-d  4        Clock trees, stopped  -289.3    -464.5    -375.1         n/a       n/a  not kept
    2026-12-24-e  4        Clock trees           -171.5    n/a       n/a            n/a       n/a  29,408 with macros
    2026-12-24-f  4        Global route          -262.4    -64.8     -44.3          n/a       n/a  31,871 with macros
-   2026-12-24-g  4        Repair, both modes    -11.6     -0.018    +3.3           n/a       n/a  31,401 with macros
+   2026-12-24-g  4        Global route          -16.9     -0.345    +2.6           0         n/a  31,489 with macros
    ============  =======  ====================  ========  ========  =============  ========  ===  ==================
 
 Records a and b were made while the RTL units were still being integrated,
