@@ -143,10 +143,15 @@ ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Bench runs that must fail: a core clock slower than the lanes, a long run
-# that does not end in BENCH PASS, and insertion at any accumulator level
+# that does not end in BENCH PASS, insertion at any accumulator level, and
+# gathered framer reads outside the request rule. Both scripts run even
+# when the first fails.
 .PHONY: bench-cases
 bench-cases:
-	sh tests/cases/bench_bad_inputs.sh
+	@status=0; \
+	sh tests/cases/bench_bad_inputs.sh || status=1; \
+	sh tests/cases/framer_rule.sh || status=1; \
+	exit $$status
 
 ci-early: $(BUILD)/4_stitch.odb
 	$(SIGNOFF) --early $(BUILD)/4_stitch.odb

@@ -899,8 +899,9 @@ The testbench must run the worst cases below at four clients. A calendar is
 written slot 0 first, one character a slot, with the client number or ``-``
 for an unassigned slot. Every case starts with 28 committed words, except
 the start-up case, which starts from empty memories with 90% idle blocks.
-The bank-run case, at a slack of 12 words, lost 15 blocks in the search with
-write rule 4. The gathered cases read inside the request rule at a gather
+The bank-run case lost 15 blocks in the search with write rule 4 at a slack
+of 12 words, outside the request rule, and the testbench runs it at a slack
+of 4 words, inside the rule. The gathered cases read inside the request rule at a gather
 level of two words (``+framer=gathered +gather=2 +limit=4``). The lockstep
 cases read outside the rule, at a slack of 12 words, and are kept because
 they give the largest queue and the longest stalls found.
@@ -1013,9 +1014,11 @@ rule. The framer knows the bank of each client's next word from its own read
 count, so neither order needs anything from inside the block.
 
 An assertion checks the request rule for every client in every run. It
-counts the words read of a client against the framer's own rate for it, from
-the client's first word after a core reset, an underflow or a change of
-rate, and fails when they stray by more than the limit over any window. The
+counts the words read of a client against the framer's own rate for it, and
+fails when they stray by more than the limit over any window. A window opens
+at the client's first word after a core reset, an underflow or a change of
+rate. Each word is counted in the cycle of its request, which is judged four
+cycles later, when the response shows whether a word was read. The
 ``startup`` and ``reset_alone`` runs add probe requests in the cycles
 without a due request, which read ahead of the rate on purpose, so no window
 is open while they run. Among the bench runs that must fail, the calendar
@@ -1121,10 +1124,11 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
                                        checked, no underflow, no counter raised
    bank_runs        0         16,300   Calendar ``0203201023123021020023203002032300220222``     3.6, 3.8
                                        in bank runs with a slack of 4 words, once each
-                                       client holds about 28 words. A write rule that paired
-                                       words only for a lone client overflowed the
-                                       accumulators of clients 0 and 2 here; every block
-                                       checked, no underflow, no counter raised
+                                       client holds about 28 words. At a slack of 12 words,
+                                       a write rule that paired words only for a lone
+                                       client overflowed the accumulators of clients 0 and
+                                       2 on this calendar; every block checked, no
+                                       underflow, no counter raised
    overhead_frames  0         439,800  One client on every slot, idles only and never read,      2.3, 3.2, 4
                                        so ``CLIENT_OVERFLOW`` and ``CLIENT_DELETED`` saturate
                                        in frame 0 and count again after a clear. Frame 1 good
@@ -1169,7 +1173,7 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
 The first twelve runs are the bench runs of the sign-off, and its bench,
 coverage and mutant checks run them and no others. The mutant check repeats
 every run for each mutant, so the sign-off allows them 40 s together. They
-took 29.7 s of simulation in the sign-off run of ``make ci-bench`` at 4
+took 33.1 s of simulation in the sign-off run of ``make ci-bench`` at 4
 threads. The last five are the long runs, which are kept out of CI. ``make
 long-runs`` builds the testbench with Verilator and makes them one at a time
 as part of ``make signoff``, and it fails when a run does not end in ``BENCH
@@ -1182,11 +1186,11 @@ simulated on one thread.
    ===============  =========  =========
    Run              Simulated  Wall time
    ===============  =========  =========
-   overhead_frames  422 us     40.3 s
-   marker_misses    426 us     35.7 s
-   frame_crc        527 us     41.4 s
-   calendar_vote    424 us     41.5 s
-   saturation       199 us     17.7 s
+   overhead_frames  422 us     36.2 s
+   marker_misses    426 us     37.9 s
+   frame_crc        527 us     45.7 s
+   calendar_vote    424 us     43.6 s
+   saturation       199 us     19.8 s
    ===============  =========  =========
 
 ``saturation`` is as short as the design allows. Each lane counts at most
@@ -1203,20 +1207,24 @@ the write queue depth of R3 are checked only through the words that reach the
 framer. The queue level was therefore measured with a probe of the queue
 count, ``queue_ready`` and the accumulator levels in a copy of the testbench
 that is not part of the sign-off, over every cycle of a run with ``fr_ready``
-high. The runs that read in bank runs, with the framer inside the request
+high. The same copy recorded the largest stray of each client's words read
+from its rate over a window, which the request rule assertion holds to 4
+words. The runs that read in bank runs, with the framer inside the request
 rule, gave the figures below.
 
-.. table:: Write queue level by probe
+.. table:: Write queue level and request rule by probe
 
-   ============  ==========  ========================  =================
-   Run           Queue peak  ``queue_ready`` low       Accumulator peak
-   ============  ==========  ========================  =================
-   write_queue   8 words     12 of 20,263 cycles       21 blocks
-   bank_runs     5 words     never                     10 blocks
-   ============  ==========  ========================  =================
+   ============  ==========  ========================  =================  ===========
+   Run           Queue peak  ``queue_ready`` low       Accumulator peak   Rule stray
+   ============  ==========  ========================  =================  ===========
+   write_queue   8 words     12 of 20,263 cycles       21 blocks          3.79 words
+   bank_runs     5 words     never                     10 blocks          2.87 words
+   ============  ==========  ========================  =================  ===========
 
 Every other run stays at 6 words or below, and ``queue_ready`` never falls
-in them. Plain bank runs do not reach the threshold, because a cycle without
+in them. Their framer strays at most 2.09 words from the rate
+(``worst_calendar``), and in ``startup`` and ``reset_alone`` no window
+opens. Plain bank runs do not reach the threshold, because a cycle without
 a read can write two words (section 3.8). On the calendar of
 ``bank_runs`` the queue peaks at 5 words with a slack of 4, 8, 12 or 24
 words, so ``write_queue`` gathers its reads.
@@ -1236,8 +1244,8 @@ and a slack of 12 words, the calendar
 testbench's earlier framer (``+test=write_queue +calendar=`` with that
 calendar) and in the model (section 7.1.4). With the rule check, the same run
 fails on the assertion about 2 us into the run. Inside the rule the probe
-saw 7 words of queue and 13 blocks of accumulator at most on that calendar,
-and no block is lost.
+saw 7 words of queue, 13 blocks of accumulator and a stray of 3.79 words at
+most on that calendar, and no block is lost.
 
 Realignment on the same streams is run only after missing markers
 (``marker_misses`` and ``frame_crc``). After a drop of ``laneN_lock`` or a
@@ -1265,8 +1273,9 @@ client's first deletion.
 
 The twelve runs catch 29 of the 30 mutants drawn over all modules and 18 of
 the 20 drawn in control logic, against bars of 26 and 14, and reach 99.4% of
-the lines and 99.0% of the branches of the RTL (the sign-off run of ``make
-ci-bench``). Three mutants of the draw survive them.
+the lines (959 of 965) and 99.0% of the branches (301 of 304) of the RTL
+(the sign-off run of ``make ci-bench``). Three mutants of the draw survive
+them, one of those over all modules and two in control logic.
 
 A deskew restart that does not stop lane 2's fetch can let the first column after alignment leave early with the
 same data. This shows only when lane 2 keeps lock through the restart and its
