@@ -242,4 +242,9 @@ record 2026-12-24-g.
      - The long runs counted for mutants and coverage only as extra benches, and CI took about 55 minutes.
      - Minor
      - The main bench reaches both bars alone, the long runs moved to ``make long-runs`` under ``make signoff``, and coverage is in CI.
-     - ``make ci-bench``: 29 of 30, 18 of 20, lines 99.4%, branches 99.0%, 10 min 20 s
+     - ``make ci-bench``: 29 of 30, 18 of 20, lines 99.4%, branches 99.0%, 10 min 20 s; with the lane miss row of ``lock_loss``, 29 of 30, 19 of 20, lines 99.8%, branches 99.7% (specification, section 8.3)
+   * - D8
+     - A core reset with one lane clock stopped leaves that lane's elastic buffer full of words written before the reset. Lane 3's clock was stopped after it had received markers with a correct CRC and held stopped through a core reset; after the reset ``STATUS`` read ``0x00000008``, lane 3 locked on the old markers. The core reset table of section 5.2 holds every elastic buffer empty on both sides and asks only for cycles of the running lane clocks.
+     - Serious
+     - Open. Either the read side takes its pointer from the synchronized write pointer when the core leaves reset, or section 5.2 asks for a lane reset before a lane clock that stopped during a core reset runs again. The same path makes the premise behind the surviving write-pointer mutant (section 8.3) weaker than stated.
+     - A probe run of ``reset_alone`` with lane 3's clock stopped, not part of the bench

@@ -1099,14 +1099,17 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
                                        in each of 14 hclk cycles of a bridge write;
                                        ``ahb_hresetn`` alone in each of those cycles leaves the
                                        old or the new value; traffic afterwards
-   lock_loss        0         24,500   Lanes 320 blocks apart, beyond the deskew buffer, never   3.2, 3.3, 4
+   lock_loss        0         353,900  Lanes 320 blocks apart, beyond the deskew buffer, never   3.2, 3.3, 4
                                        align; calendar B and a threshold written in traffic,
                                        16-bit access, unlisted address; lane 2 loses lock and
                                        sends garbage: no block delivered after, no realignment
-                                       inside
-                                       the frame, ``IRQ_STATUS`` and ``ahb_irq``; then every
-                                       lane loses lock and new streams start, and the group
-                                       aligns on their markers and every client resumes
+                                       inside the frame, ``IRQ_STATUS`` and ``ahb_irq``; then
+                                       every lane loses lock and new streams start, and the
+                                       group aligns on their markers and every client resumes.
+                                       Last, lane 2 runs alone over three overhead frames: it
+                                       keeps lock over two misses, loses it when ``lane2_lock``
+                                       falls, relocks off the frame grid and keeps lock at its
+                                       next miss
    ordered_sets     0         19,800   A client of ordered sets only, read 3% fast: idles        2.1, 3.5, 3.6
                                        inserted after ordered sets, no underflow once adapted;
                                        clients 0, 1 and 3 read 15% slow, whose only ordered set
@@ -1173,13 +1176,14 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
 The first twelve runs are the bench runs of the sign-off, and its bench,
 coverage and mutant checks run them and no others. The mutant check repeats
 every run for each mutant, so the sign-off allows them 40 s together. They
-took 33.1 s of simulation in the sign-off run of ``make ci-bench`` at 4
-threads. The last five are the long runs, which are kept out of CI. ``make
-long-runs`` builds the testbench with Verilator and makes them one at a time
-as part of ``make signoff``, and it fails when a run does not end in ``BENCH
-PASS``. The length of the first four is set by the overhead frame of
-104.8 us. The table below gives the wall time of each in ``make long-runs``,
-simulated on one thread.
+took 41.2 s of simulation, 12.5 s of it in ``lock_loss``, in a sign-off run
+of the bench, coverage and mutant checks at 4 threads beside a detailed
+route at 8 threads on the same machine. The last five are the long runs,
+which are kept out of CI. ``make long-runs`` builds the testbench with
+Verilator and makes them one at a time as part of ``make signoff``, and it
+fails when a run does not end in ``BENCH PASS``. The length of the first
+four is set by the overhead frame of 104.8 us. The table below gives the
+wall time of each in ``make long-runs``, simulated on one thread.
 
 .. table:: Wall time of the long runs
 
@@ -1271,11 +1275,11 @@ idle or ordered-set payload meet an active deletion only in ``ordered_sets``,
 on clients 0, 1 and 3, where 1,273 of the 1,721 sent arrive after their
 client's first deletion.
 
-The twelve runs catch 29 of the 30 mutants drawn over all modules and 18 of
-the 20 drawn in control logic, against bars of 26 and 14, and reach 99.4% of
-the lines (959 of 965) and 99.0% of the branches (301 of 304) of the RTL
-(the sign-off run of ``make ci-bench``). Three mutants of the draw survive
-them, one of those over all modules and two in control logic.
+The twelve runs catch 29 of the 30 mutants drawn over all modules and 19 of
+the 20 drawn in control logic, against bars of 26 and 14, and reach 99.8% of
+the lines (963 of 965) and 99.7% of the branches (303 of 304) of the RTL, in
+the sign-off run of section 8.2. Two mutants of the draw survive them, one
+over all modules and one in control logic.
 
 A deskew restart that does not stop lane 2's fetch can let the first column after alignment leave early with the
 same data. This shows only when lane 2 keeps lock through the restart and its
@@ -1303,16 +1307,18 @@ so the testbench does not check this.
 A stuck bit of an elastic buffer's
 write pointer while it is full cannot be reached, because the buffer never
 fills while both sides run (section 3.1), and every run asserts that premise.
+
 A miss count that is not cleared during the search shows only when a lane
 loses lock early after a relock. That needs three misses in all, one or two
-of them before the relock, so three overhead frames or about 315 us, and
-only ``overhead_frames`` of ``make long-runs`` catches it. A missing marker at an
-expected frame start also needs a frame of its own. ``calendar_switch`` is
-the only one of the twelve runs that reaches a second frame start, and it
-needs all four markers there for the switch, while a second run of that
-length would take the twelve past 40 s. The three branches of the miss count
-in ``oh_lock`` (six lines) are therefore reached only by the long runs. Scan
-and test mode are held off.
+of them before the relock, so three overhead frames or about 315 us.
+``lock_loss`` therefore ends with lane 2 alone over three frames, with the
+other lane clocks stopped (section 5.2 counts only running lane clocks) and
+``hclk`` stopped while no register is read. The core clock and one lane
+simulate about 2.5 times as fast as the full group, so the three frames take
+about 10 s of the run. A run that has already failed skips them. Three
+misses in a row on one lock would need a fourth frame, so the branch of the
+miss count that drops lock (two lines of ``oh_lock``) is reached only by the
+long runs. Scan and test mode are held off.
 
 9. Floorplan
 ============
