@@ -297,12 +297,12 @@ foreach name [dict keys $touched] {
 
 global_route -end_incremental
 
+# The layers come from set_routing_layers above, because detailed_route
+# refuses its own layer options (DRT-0509).
 proc route {} {
   global build_dir
   detailed_route \
     -output_drc $build_dir/reports/eco_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 64 \
     -or_seed 1 \
     -verbose 1
