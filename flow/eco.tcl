@@ -130,6 +130,12 @@ proc endpoint_pin {name} {
 # took 0.7 s an endpoint on the placed database, too slow for thousands.
 set hold_margin 5e-12
 
+# Slew and capacitance first, as in the repair stage, with the test ports
+# released so that nets under case analysis are repaired too
+unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en scan_in*}]
+
 if {[llength [dict get $lists setup]]} {
   repair_timing -setup -repair_tns 100 -skip_last_gasp
 }
@@ -393,6 +399,7 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format end
   report_checks -path_delay min -scenes $corner -format end

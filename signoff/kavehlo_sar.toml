@@ -6,10 +6,15 @@ include = "signoff/kavehlo_sar.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The routed block as the final stage writes it, or after the timing ECO
+# (-D layout=6_eco)
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/kavehlo_sar/1_synth.v"
-odb   = "build/kavehlo_sar/6_final.odb"
-gds   = "build/kavehlo_sar/6_final.gds"
+odb   = "build/kavehlo_sar/$layout.odb"
+gds   = "build/kavehlo_sar/$layout.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
