@@ -83,6 +83,27 @@ if {[llength $failed]} {
 }
 
 # ============================================================================
+# Names
+# ============================================================================
+
+# The tree stage names some nets after the buffer that drives them, and a
+# Verilog reader refuses a wire and a cell of one name. Those nets take a
+# suffix here, which changes no connection and no shape.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    if {[$block findNet $new] ne "NULL"} {
+      utl::error FLW 71 "net $name cannot be renamed, $new exists"
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "nets renamed apart from cells: $renamed"
+
+# ============================================================================
 # Views
 # ============================================================================
 
