@@ -48,6 +48,21 @@ $(foreach corner,slow fast,$(eval $(call report,buses_$(corner),scripts/bus_repo
 $(eval $(call report,slvt,scripts/slvt_share.tcl,,$(REPORT_ODB)))
 $(eval $(call report,outline,scripts/outline_report.tcl,FLOORPLAN_ODB=$(abspath $(FLOORPLAN_ODB)),$(REPORT_ODB) $(FLOORPLAN_ODB)))
 
+# Hold slack with the placement estimates that repair used against the
+# extracted wires, at each corner, from which the hold margin is derived
+.PHONY: hold-margin
+hold-margin: $(foreach corner,slow fast,$(REPORTS)/hold_margin_$(corner).rpt)
+
+$(REPORTS)/hold_margin_%.rpt: $(TIMED) scripts/hold_slack.tcl scripts/hold_margin.py
+	@mkdir -p $(REPORTS) $(LOGS)
+	ODB=$(abspath $(REPORT_ODB)) SPEF=placement TIMING_CORNER=$* HOLD_SLACKS=$(abspath $(REPORTS))/hold_estimated_$*.txt \
+	  $(OPENROAD) -log $(LOGS)/hold_estimated_$*.log scripts/hold_slack.tcl
+	ODB=$(abspath $(REPORT_ODB)) $(SPEF_RUN) TIMING_CORNER=$* HOLD_SLACKS=$(abspath $(REPORTS))/hold_extracted_$*.txt \
+	  $(OPENROAD) -log $(LOGS)/hold_extracted_$*.log scripts/hold_slack.tcl
+	python3 scripts/hold_margin.py $(REPORTS)/hold_estimated_$*.txt $(REPORTS)/hold_extracted_$*.txt > $@.new
+	mv $@.new $@
+	cat $@
+
 # Every report runs even when one fails, and the verdicts are listed after.
 reports:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix report-,$(REPORT_NAMES)); \
@@ -73,9 +88,15 @@ endef
 
 CASE_DIR = $(abspath $(CASES))
 
-.PHONY: case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted
+.PHONY: case-hold-margin case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted
 
-reports-cases: case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted
+reports-cases: case-hold-margin case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted
+
+# A slack list without its header, as a truncated file would be
+case-hold-margin:
+	@mkdir -p $(CASES)
+	@echo 'u_a/D 1.00' > $(CASES)/headless.txt
+	$(call expect_failure,hold-margin,python3 scripts/hold_margin.py $(CASES)/headless.txt $(CASES)/headless.txt,not a hold slack file)
 
 case-no-spef:
 	$(call expect_failure,no-spef,ODB=$(abspath $(REPORT_ODB)) SPEF=$(CASE_DIR)/missing.spef $(OPENROAD) scripts/clock_report.tcl,no parasitics)

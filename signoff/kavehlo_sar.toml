@@ -62,12 +62,13 @@ reason = "asynchronous resets, each released through its own reset_sync beside i
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_lane*.u_lane_rx.write_gray", "g_lane*.u_lane_rx.read_gray"]
-reason = "Gray pointers of the elastic buffers, one bit changes per step"
+from   = ["g_lane*.u_lane_rx.write_gray", "g_lane*.u_lane_rx.read_gray",
+          "g_lane*.u_lane_rx.write_binary", "g_lane*.u_lane_rx.read_binary"]
+reason = "Gray pointers of the elastic buffers, one bit changes per step; synthesis merges the top Gray bit with the top binary bit, which is the same flop"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_lane*.u_lane_rx.core_in_reset", "g_lane*.u_lane_rx.lane_in_reset"]
+from   = ["g_lane*.u_lane_rx.core_in_reset", "g_lane*.u_lane_rx.hold_pipe"]
 reason = "in-reset flags between each lane and the core, static for many cycles"
 
 [[crossing]]
@@ -76,8 +77,15 @@ from   = ["u_reg_bridge.req", "u_reg_bridge.ack", "u_core_regs.irq", "u_core_res
 reason = "four-phase bridge request and acknowledge, interrupt and core in-reset flag into hclk"
 
 [[crossing]]
+scheme = "other"
+from   = ["g_lane*.u_lane_rx.input_word", "g_lane*.u_lane_rx.g_entry*.word", "u_reg_bridge.u_irq_sync.q"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "chain ends on the scan outputs, which carry no function while scan_en and test_mode are low; the tester shifts them on scan_clk"
+
+[[crossing]]
 scheme = "qualified"
-from   = ["g_lane*.u_lane_rx.entry_word"]
+from   = ["g_lane*.u_lane_rx.g_entry*.word"]
 reason = "elastic buffer words, read only behind the synchronized write pointer"
 
 [[crossing]]
@@ -90,7 +98,7 @@ reason = "bridge address, write data and read data, held stable over the four-ph
 # ----------------------------------------------------------------------------
 
 [[timing.offset]]
-name   = ["u_framer_port.*"]
+name   = ["u_framer_port/*"]
 reason = "the framer-port registers sit on an early branch of the core_clk tree, because the framer times its port against the clock pin"
 
 # ----------------------------------------------------------------------------
@@ -99,8 +107,5 @@ reason = "the framer-port registers sit on an early branch of the core_clk tree,
 
 [[allow]]
 what   = "unread_input"
-names  = [
-  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
-  "ahb_htrans[0]",
-]
-reason = "no register field lies above bit 15, and SEQ and NONSEQ transfers are served alike"
+names  = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike"
