@@ -216,14 +216,21 @@ long-runs: $(LONG_DIR)/obj/bench
 
 .PHONY: signoff
 
-# The whole sign-off run in both modes, then the project's own checks on
-# the routed block. Every part runs even when one fails, and the target
+# The hand-off views, which the sign-off run holds equal to the committed
+# copies, the whole sign-off run in both modes, then the project's own
+# checks on the routed block. Every part runs even when one fails, and the target
 # fails when any did.
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory -k reports reports-cases scanshift-final xcheck long-runs || status=1; \
 	exit $$status
+
+# The checks that the timing ECO can move, on the database after it
+.PHONY: signoff-eco
+signoff-eco: $(BUILD)/6_eco.gds
+	$(SIGNOFF) -D layout=6_eco --only slack,electrical,clocks,routing,drc,lvs,equiv --out build/signoff/eco
 
 # ============================================================================
 # Final stages, hand-off views

@@ -109,3 +109,35 @@ reason = "the framer-port registers sit on an early branch of the core_clk tree,
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "SEQ and NONSEQ transfers are served alike"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+built     = "build/kavehlo_sar/handoff/kavehlo_sar.lef"
+committed = "handoff/kavehlo_sar.lef"
+
+[[rebuilt]]
+built     = "build/kavehlo_sar/handoff/kavehlo_sar_ss.lib"
+committed = "handoff/kavehlo_sar_ss.lib"
+
+[[rebuilt]]
+built     = "build/kavehlo_sar/handoff/kavehlo_sar_ff.lib"
+committed = "handoff/kavehlo_sar_ff.lib"
+
+[[rebuilt]]
+built     = "build/kavehlo_sar/handoff/kavehlo_sar_func_ss.sdc"
+committed = "handoff/kavehlo_sar_func_ss.sdc"
+
+[[rebuilt]]
+built     = "build/kavehlo_sar/handoff/kavehlo_sar_func_ff.sdc"
+committed = "handoff/kavehlo_sar_func_ff.sdc"
+
+[[rebuilt]]
+built     = "build/kavehlo_sar/handoff/kavehlo_sar_shift_ss.sdc"
+committed = "handoff/kavehlo_sar_shift_ss.sdc"
+
+[[rebuilt]]
+built     = "build/kavehlo_sar/handoff/kavehlo_sar_shift_ff.sdc"
+committed = "handoff/kavehlo_sar_shift_ff.sdc"
