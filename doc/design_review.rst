@@ -248,3 +248,37 @@ record 2026-12-24-g.
      - Serious
      - Open. Either the read side takes its pointer from the synchronized write pointer when the core leaves reset, or section 5.2 asks for a lane reset before a lane clock that stopped during a core reset runs again. The same path makes the premise behind the surviving write-pointer mutant (section 8.3) weaker than stated.
      - A probe run of ``reset_alone`` with lane 3's clock stopped, not part of the bench
+
+The first routed block (runs/ record 2026-12-24-h) was read through its
+whole sign-off run, its hand-off views and the hold margin report, and
+gave the findings below.
+
+.. list-table:: Findings of the first routed block
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D9
+     - The AHB bridge registers write data bits 16 to 31 twice (``hold_wdata`` and ``reg_wdata``, 32 flops) although no register field lies above bit 15, so the final netlist reads ``ahb_hwdata[31:16]`` into flops whose outputs go nowhere, and the structure check found no unread input to match the allowed names.
+     - Minor
+     - The allowed names now hold ``ahb_htrans[0]`` only. The bridge is to keep bits 15 to 0 alone at the next RTL change, and the names return then.
+     - Sign-off run of record h, structure check
+   * - D10
+     - The tree stage named 402 nets after the buffers that drive them. Yosys refused the final netlist (a wire and a cell of one name), which stopped four sign-off checks, and OpenSTA dropped 990 coupling entries of the SPEF.
+     - Serious
+     - The final stage renames such nets with a ``_net`` suffix. The tree stage is to name them apart at the source on the next netlist.
+     - Record h, section 3
+   * - D11
+     - The repair stage pads every hold endpoint to a flat 15 ps margin. Measured on the routed block, the placement estimate is within 3.8 ps of the extracted hold slack over the scan inputs at the 99th percentile at FF, and 28 to 32 ps over register data and SRAM pins.
+     - Serious
+     - Open. The margin is to be set by endpoint class from ``make hold-margin``, with the tail left to the ECO stage.
+     - Record h, section 5
+   * - D12
+     - Setup repair at global route left 443 pins over the slew limit at SS (``u_payload_buf`` word bit 76 fans out to 16 loads at 486 ps, hold buffers ahead of ``g_deskew[2]``'s SRAM at 550 ps).
+     - Serious
+     - The ECO stage repairs design rules before timing on the routed block.
+     - Sign-off run of record h, electrical check; ECO stage of record h
