@@ -10,8 +10,9 @@ too, with its record. Timing is at SS in func mode with 5% derates (10% on the
 macros) and estimated wires, with ideal clocks up to detailed placement, so
 hold has a figure only from the clock tree runs. Run f reached global
 routing without printing its overflow; read again by the stage of run g,
-its database had no overflow. DRC has no figure yet, because no detailed
-route has finished.
+its database had no overflow. From record h on, timing is that of the
+sign-off run with extracted parasitics (hold at FF), and DRC is the count
+that the detailed router left.
 
 .. table:: Runs
 
@@ -25,6 +26,7 @@ route has finished.
    2026-12-24-e  4        Clock trees           -171.5    n/a       n/a            n/a       n/a  29,408 with macros
    2026-12-24-f  4        Global route          -262.4    -64.8     -44.3          n/a       n/a  31,871 with macros
    2026-12-24-g  4        Global route          -16.9     -0.345    +2.6           0         n/a  31,489 with macros
+   2026-12-24-h  4        Sign-off run          -52.5     -0.904    -3.5           0         0    31,519 with macros
    ============  =======  ====================  ========  ========  =============  ========  ===  ==================
 
 Records a and b were made while the RTL units were still being integrated,
