@@ -175,6 +175,34 @@ the final with the synthesized netlist pass. The cause is not yet traced,
 and the item stands in signoff/pending. The setup, hold, slew and drop
 failures stand there too, by class, each with its figure.
 
+4.1 Clock trees after routing
+----------------------------
+
+``make reports`` read the trees with the extracted SPEF. The lane trees,
+``hclk`` and the framer-port branch meet their limits, and the core tree
+misses both.
+
+.. table:: Core tree, stage report before repair against the routed block
+
+   ==========================  =====  =====  =====  =====
+   Database                    Min    Mean   Max    Skew
+   ==========================  =====  =====  =====  =====
+   Tree stage, SS (estimates)  278.8  306.5  346.4  67.6
+   Routed, SS (extracted)      276.9  308.3  387.8  110.9
+   Routed, FF (extracted)      195.7  223.2  288.7  92.9
+   ==========================  =====  =====  =====  =====
+
+The mean moved by 1.8 ps, and the late tail grew. Of 27,065 core sinks,
+182 arrive after 350 ps at SS. The 30 latest, read one by one, are
+payload write queue registers behind their entry gate clones (``u_payload_buf/g_entry[3].word[80]`` at
+387.8 ps the latest). The leaf buffer ``clkbuf_leaf_215_core_clk`` at the
+east edge sees a 241.7 ps slew on its input net
+``clknet_5_31__leaf_core_clk``, against 28.4 ps at its neighbour on the
+split net, and the worst VDD drop of the sign-off run lies at
+``clkbuf_leaf_214_core_clk`` beside it. The next tree stage is to read
+that net's load and route, and balance the write queue clones against
+extracted figures.
+
 5. Hold margin from extraction
 ==============================
 
@@ -248,4 +276,9 @@ ECO_SECTION
 8. Not run
 ==========
 
-NOT_RUN
+The scan shift simulation of the final netlist, the four-state simulation
+and the long bench runs run at the end of ``make signoff`` and are given in
+section 7 where they finished. The clocks check, with its framer-port
+offset now named with the netlist's slash, and the structure check with
+the narrowed list of unread inputs have not been run again. The hold
+buffers by class were not counted on this database.
