@@ -271,14 +271,52 @@ in each copy, the block's own miss of 12.3 ps plus the model's
 pessimism and the top's wiring, and the run stops there
 (``FLW-0242``). The FF step was then run on its own with the same views.
 
-ECO_SECTION
+7. Project's own checks
+=======================
 
-8. Not run
+The rest of ``make signoff`` ran after the sign-off run on the same
+database.
+
+.. table:: Own checks on the routed block
+
+   =========================  =======  ==============================================
+   Check                      Verdict  Figure
+   =========================  =======  ==============================================
+   Clock report, func, SS     FAIL     core_clk 387.8 ps, skew 110.9 ps (section 4.1)
+   Clock report, func, FF     FAIL     core_clk skew 92.9 ps
+   Clock report, shift        FAIL     the same trees as in func
+   Bus report, SS             FAIL     bridge read data spread 176.4 ps against 120
+   Bus report, FF             PASS
+   SLVT share                 PASS     19.8% of 114,585 instances
+   Outline                    PASS     53.3% at the floorplan, aspect 1.400
+   Report cases               PASS     each of nine bad inputs failed as expected
+   Scan shift, final netlist  PASS     40 chains, 806 cycles, 4,122 scan_out bits
+   Four-state simulation      PASS     every control output known after reset
+   Long bench runs            PASS     all five
+   =========================  =======  ==============================================
+
+The Gray pointers reach their first synchronizer flop in 305.3 ps or
+less at SS with at most 35.9 ps of spread. The bridge read data launches
+from the hclk side over 112.4 to 288.8 ps, so its spread is a placement
+matter of the 32 read data registers against their capture flops.
+
+8. Timing ECO
+=============
+
+``make eco`` lists the shift mode's violating endpoints in one session and
+repairs both modes in a second, on ``6_final`` with the extracted SPEF.
+Its first run repaired design rules (180 slew violations, 141 buffers and
+40 resized cells), setup (68 cells resized, the worst endpoint from
+-52.5 ps to +0.1 ps in the repair's own timing, which uses wire-load
+estimates on the changed nets, EST-0027) and hold (22 buffers), and left
+580 nets to reroute. A first attempt beside the sign-off run filled the
+memory and was stopped; the second ran alone. Its routing and the checks
+that it can move are given below where they finished.
+
+9. Not run
 ==========
 
-The scan shift simulation of the final netlist, the four-state simulation
-and the long bench runs run at the end of ``make signoff`` and are given in
-section 7 where they finished. The clocks check, with its framer-port
+The clocks check, with its framer-port
 offset now named with the netlist's slash, and the structure check with
 the narrowed list of unread inputs have not been run again. The hold
 buffers by class were not counted on this database.
