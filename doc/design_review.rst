@@ -212,7 +212,7 @@ record 2026-12-24-g.
      - Hold was padded, not removed: 18,748 ``BUFx2`` at 10,838 endpoints. The SRAM inputs (1,022 and 304 endpoints), the gearbox word into the write queue (670) and the framer request registers into the payload buffer (about 90, -98.8 ps at FF) each had a cause in the tree.
      - Serious
      - Each SRAM clock pin is clocked at the early edge of the register window through a small tap on the tree (specification, section 10.1). The request registers' delay goes once on each request net ahead of its fan-out. The hold buffer's delay is taken from the repaired database (14.6 ps at FF, 31.7 ps at SS), not from an estimate. The margin of 15 ps is not yet derived from extracted parasitics.
-     - Repair stage record, hold buffers by class; hold at FF and SS in the sign-off run (not yet run)
+     - Repair stage record, hold buffers by class; sign-off run of record h: hold met at SS, -3.5 ps at 3 endpoints at FF; margin measured in record h (finding D11)
    * - D2
      - Hold buffers cost 74.0 ps of setup at ``u_payload_buf/read_row[17]``, which took eight of them.
      - Serious
@@ -222,17 +222,17 @@ record 2026-12-24-g.
      - ``fr_rsp_data[201]`` read -262.4 ps at global route.
      - Serious
      - The path held nine hold buffers that shift-mode repair put on every framer output, because the shift constraints count the output hold from the mean register arrival of ``scan_clk`` while the framer-port branch launches about 215 ps earlier. Shift-mode repair now leaves the framer outputs, and their shift-mode hold stands open (signoff/pending), since the delay that it needs breaks the functional budget of 306 ps from the pin.
-     - Global route record; func and shift timing in the sign-off run (not yet run)
+     - Global route record; sign-off run of record h: framer outputs -12.3 ps setup in func at SS, -99.2 ps hold in shift at FF (open)
    * - D4
      - Global route printed no overflow, and its setup repair ran 35 minutes without a second pass or a saved database.
      - Serious
      - The stage reads the congestion table, prints the overflow and stops on any. It saves the database after routing and after design repair, and repairs in one pass with a progress line. A bound on iterations crashed ``repair_timing``, so it is not used.
-     - Global route record: overflow 0 on the database of record f
+     - Global route record: overflow 0 on the database of record f; record h: overflow 0, then no detailed-route violation
    * - D5
      - The core tree had 80.3 ps of skew at SS before repair against its plan of 60 ps.
      - Serious
      - Leaves more than 50 ps ahead of the late edge of the register arrivals get delay buffers, a buffer that also drives tree buffers is never delayed, and the stage names its five earliest and latest leaves.
-     - Tree stage record: 67.6 ps at SS, 63.3 ps at FF; the plan is still missed by 7.6 ps
+     - Tree stage record: 67.6 ps at SS, 63.3 ps at FF; the plan is still missed by 7.6 ps, and the routed tree of record h reads 110.9 ps at SS (open)
    * - D6
      - A framer that gathers credit and reads in bank runs loses blocks, and the interface allowed any client in any cycle.
      - Serious
