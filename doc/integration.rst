@@ -94,18 +94,16 @@ final database.
    ============================  =================  =================
    Clock                         SS                 FF
    ============================  =================  =================
-   ``core_clk``, mean            not yet measured   not yet measured
-   ``lane_clk0`` to ``3``, mean  not yet measured   not yet measured
-   ``hclk``, mean                not yet measured   not yet measured
-   ``scan_clk``, mean            not yet measured   not yet measured
-   Framer-port registers         not yet measured   not yet measured
+   ``core_clk``, mean            271.0 ps           200.2 ps
+   ``lane_clk0`` to ``3``, mean  274.9 to 278.5 ps  179.3 to 181.0 ps
+   ``hclk``, mean                280.0 ps           186.7 ps
+   ``scan_clk``, mean            279.7 ps           not written
+   Framer-port registers         77.0 to 83.4 ps    48.2 to 55.2 ps
    ============================  =================  =================
 
-The first clock trees (runs 2026-12-24-d, before timing repair) gave mean
-arrivals of 501 ps for ``core_clk``, 154 to 161 ps for the lane clocks and
-81 ps for ``hclk`` at SS, and 108 to 116 ps at the framer-port registers.
-Those trees miss the core targets, so the chip's trees must be balanced
-to the final figures.
+The figures come from the routed block of runs 2026-12-24-h, which is not
+signed off. Its core tree misses its skew target, so the chip's trees must
+be balanced to the figures of the signed-off block when it exists.
 
 4. Port budgets
 ===============
@@ -269,25 +267,25 @@ on a missed budget, an interface without a timed path or an unconstrained
 endpoint other than a reset pin. ``make integration-faults`` shows it
 failing on overlapping copies and on a framer budget tightened to 900 ps.
 
-The run on views written from the placed database of runs 2026-12-24-c gave
-the results below.
+The run on the views of the routed block of runs 2026-12-24-h gave the
+results below.
 
 .. table:: Integration results
 
    ==============================  ==========================================
    Check                           Result
    ==============================  ==========================================
-   Halo and die                    Met, 19.44 um between copies
+   Halo and die                    Met, 19.46 um between copies
    ``check_placement``             Clean
    Pins on track                   All 2,848 block pins
    Global routing                  No overflow, 1.6% of the M2 to M7 resource
    Pins reached                    5,696 of 5,696 (2,848 nets)
-   Budgets at SS and FF            not yet measured
+   Budgets at SS and FF            Met at FF; framer outputs miss by 41.9 to 45.1 ps at SS
    ==============================  ==========================================
 
-The placed database has no clock trees, so its timing models carry the
-unbuffered clock nets and their budgets mean nothing. The budgets are
-measured once the final views exist.
+At SS the framer outputs carry the block's own miss of 12.3 ps, the
+model's setup pessimism of about 15 ps and the top's wiring. The run stops
+at its first failing corner, so the FF step was run on its own.
 
 11. Limits of the views
 =======================
@@ -312,8 +310,11 @@ following ways.
 
 ``make views`` compares the framer-port slack of each model in a
 one-instance wrapper with the block's own timing of the same corner and
-writes the difference to ``framer_ss.rpt`` and ``framer_ff.rpt``. Those
-figures are not yet measured on a final database.
+writes the difference to ``framer_ss.rpt`` and ``framer_ff.rpt``. On the
+routed block of runs 2026-12-24-h the models read 13 to 15 ps less setup
+slack and 19 to 29 ps more hold slack than the block at SS, and 6 ps and
+10 to 15 ps at FF, so a chip that closes hold on the models must keep
+that much margin at the framer port.
 
 The abstract has no antenna data, because the kit has no antenna rules. It
 obstructs whole layers, so the chip cannot route over the block on any
