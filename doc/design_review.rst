@@ -246,8 +246,8 @@ record 2026-12-24-g.
    * - D8
      - A core reset with one lane clock stopped leaves that lane's elastic buffer full of words written before the reset. Lane 3's clock was stopped after it had received markers with a correct CRC and held stopped through a core reset; after the reset ``STATUS`` read ``0x00000008``, lane 3 locked on the old markers. The core reset table of section 5.2 holds every elastic buffer empty on both sides and asks only for cycles of the running lane clocks.
      - Serious
-     - Open. Either the read side takes its pointer from the synchronized write pointer when the core leaves reset, or section 5.2 asks for a lane reset before a lane clock that stopped during a core reset runs again. The same path makes the premise behind the surviving write-pointer mutant (section 8.3) weaker than stated.
-     - A probe run of ``reset_alone`` with lane 3's clock stopped, not part of the bench
+     - The core's in-reset flag toward each lane stays raised after the core reset until the lane's flag has answered it, and the lane's read side stays held until then, so a lane whose clock is stopped through the reset shows as in reset until its clock has run and its buffer has been cleared (specification, section 5.2). Following the write pointer on the read side was tried first and left the word in the input register to be delivered.
+     - ``reset_alone``, which stops lane 3's clock with markers in its buffer and input register and fails on the earlier RTL; not yet through synthesis and layout
 
 The first routed block (runs/ record 2026-12-24-h) was read through its
 whole sign-off run, its hand-off views and the hold margin report, and

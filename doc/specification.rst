@@ -181,7 +181,10 @@ elastic buffer of 67-bit words (block and ``laneN_lock``). The write and
 read pointers are 4-bit Gray counts. The core clock reads one word a cycle
 while the buffer holds one, so a lane yields on average 0.75 blocks a core
 cycle. The buffer cannot overflow while both sides run, because the core
-side reads faster than the lane side writes.
+side reads faster than the lane side writes. A lane clock may stop at any
+time. The core side then reads the buffer empty, and when the clock runs
+again the lane goes on from the word that its input register held. Each
+lane and core reset empties the buffer as section 5.2 describes.
 
 3.2 Overhead lock
 -----------------
@@ -447,9 +450,10 @@ in-reset flag.
                        8 core_clk cycles                                both sides, its overhead lock is lost,
                                                                         and the group loses alignment
    ``core_rst_n``      16 core_clk cycles   Core domain                 Every core register returns to its reset
-                       and 8 cycles of                                  value, every elastic buffer is held empty
-                       every running                                    on both sides, ``fr_ready`` falls, and
-                       lane clock and hclk                              core register accesses get ERROR
+                       and 8 cycles of                                  value, every elastic buffer is emptied on
+                       every running                                    both sides before it is read again,
+                       lane clock and hclk                              ``fr_ready`` falls, and core register
+                                                                        accesses get ERROR
    ``ahb_hresetn``     8 hclk cycles        AHB slave and hclk side     An access in progress is abandoned; the
                                             of the bridge               core registers keep their values
    ==================  ===================  ==========================  ==========================================
@@ -465,6 +469,67 @@ handshake that the reset clears.
 No port accepts a transfer while the logic behind it is in reset. Lane
 blocks are discarded, ``fr_ready`` is low, and AHB accesses to core
 registers are answered with ERROR.
+
+The elastic buffers are emptied by a handshake of in-reset flags between
+each lane and the core domain, so that a buffer is emptied even when its lane
+clock does not run through the reset. The lane's flag is raised while its
+write side is held, by ``lane_rst_nN`` or by the core's flag, and no word is
+written while it is high. The core's flag is raised by ``core_rst_n`` and,
+after the core domain leaves reset, stays raised until the lane's flag has
+been seen high. The read side of the buffer is held, with its read pointer
+at zero and ``rx_valid`` low, while the core domain is in reset, while the
+core's flag is raised and while the lane's flag is seen high. The write
+pointer is cleared from three lane cycles after the lane's flag rises until
+two lane cycles before it falls, and the flag falls four lane cycles after
+the hold ends. The input register has no reset. A lane clock that starts
+again after a core reset can write the word that the register held, and one
+more, before its write side sees the core's flag, and the clear that follows
+removes them, so a word taken before the restart is never read.
+
+A buffer is therefore read again only after its lane's flag has fallen, and
+after a core reset only once that flag has answered the core's flag. By then
+the write pointer has been cleared with nothing written since. The table
+below gives the release for each order of the resets and state of the lane
+clock.
+
+.. table:: Release of an elastic buffer
+
+   =========================================  ==============================================  =========================================
+   Case                                       Write side                                      Read side held until
+   =========================================  ==============================================  =========================================
+   ``lane_rst_nN`` alone                      Held by its reset and cleared                   The lane's flag falls
+   ``core_rst_n``, lane clock running         Held by the core's flag from a few lane         The lane's flag falls, after the core's
+                                              cycles into the reset, and cleared              flag has fallen
+   Both resets, in either order               Held over both and cleared                      The lane's flag falls, after both resets
+                                                                                              have ended
+   ``core_rst_n``, lane clock stopped         Keeps its pointer and entries while stopped,    The clock has run, the write side has
+   through it                                 then held by the core's flag and cleared        been held and cleared and the lane's
+                                                                                              flag has fallen
+   ``core_rst_n``, lane clock stopping or     Held by whichever flag it sees first and        The lane's flag falls, after the core's
+   starting during it or at either edge       cleared once its clock runs                     flag has fallen
+   =========================================  ==============================================  =========================================
+
+A lane clock may therefore stop and start at any time. In a unit simulation
+of the lane receiver, which is not part of the sign-off, the read side ran
+again at most 13 lane cycles after the last release or the restart of the
+lane clock. While its read side is held a lane delivers no block, shows as
+in reset in ``STATUS``, and is not locked, so the group does not align. A
+lane whose clock is stopped through a core reset therefore shows as in reset
+until its clock has run again. The 8 cycles of every running lane clock in
+the minimum length of ``core_rst_n`` make sure that a running lane sees the
+core's flag, so that the lane's flag that answers it was raised by it and
+not only by the end of an earlier lane reset.
+
+The Gray pointers change in more than one bit only when they are cleared.
+The write pointer is cleared at least three lane cycles after the lane's
+flag rises and two before it falls, so the read side is held whenever the
+cleared pointer, or a mix of old and cleared bits, can reach it. The read
+pointer is cleared in the first core cycle of a hold. After a lane reset it
+has passed the lane's synchronizer long before writes resume, because the
+reset holds the write side for at least 16 lane cycles. At the start of a
+core reset the write side can go on writing for a few lane cycles against a
+read pointer that is being cleared, and the words written then are discarded
+with the clear.
 
 6. Clock-domain crossings
 =========================
@@ -1088,13 +1153,20 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
                                        wrong CRC, votes for B, is counted with its interrupt
                                        and leaves its ``LANE_INFO``; ``LANE_INFO`` of every
                                        other lane
-   reset_alone      0         18,700   ``ahb_hresetn`` alone with traffic running on, each       4, 5.2, R7
-                                       ``lane_rst_nN`` alone, ``core_rst_n`` alone under a
+   reset_alone      0         22,500   ``ahb_hresetn`` alone with traffic running on, each       3.1, 3.2, 4,
+                                       ``lane_rst_nN`` alone, ``core_rst_n`` alone under a       5.2, R7
                                        waiting write and with ERROR during it, markers sent
                                        through the core reset and discarded, new streams on
                                        calendar B after it with no older word delivered; an
                                        AHB access, a framer request and lane traffic in the
-                                       first cycle after each release
+                                       first cycle after each release. Last, lane 3 is reset
+                                       under markers with a wrong CRC, of which 21 follow the
+                                       release and at most 17 may be counted, and its clock
+                                       stops with markers with a correct CRC in its buffer
+                                       and input register. ``core_rst_n`` at minimum length
+                                       follows. Lane 3 shows in reset and no lane locks until
+                                       the clock runs again, none locks after it, and every
+                                       client resumes on new streams
    reset_together   0         13,700   All resets at minimum length from the start state and     5.2
                                        in each of 14 hclk cycles of a bridge write;
                                        ``ahb_hresetn`` alone in each of those cycles leaves the
@@ -1176,14 +1248,15 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
 The first twelve runs are the bench runs of the sign-off, and its bench,
 coverage and mutant checks run them and no others. The mutant check repeats
 every run for each mutant, so the sign-off allows them 40 s together. They
-took 41.2 s of simulation, 12.5 s of it in ``lock_loss``, in a sign-off run
-of the bench, coverage and mutant checks at 4 threads beside a detailed
-route at 8 threads on the same machine. The last five are the long runs,
-which are kept out of CI. ``make long-runs`` builds the testbench with
-Verilator and makes them one at a time as part of ``make signoff``, and it
-fails when a run does not end in ``BENCH PASS``. The length of the first
-four is set by the overhead frame of 104.8 us. The table below gives the
-wall time of each in ``make long-runs``, simulated on one thread.
+took 43.1 s of simulation, 13.4 s of it in ``lock_loss`` and 1.8 s in
+``reset_alone``, in a sign-off run of the design, bench, coverage and mutant
+checks at 3 threads beside a full sign-off at 4 threads on the same machine.
+The last five are the long runs, which are kept out of CI. ``make long-runs``
+builds the testbench with Verilator and makes them one at a time as part of
+``make signoff``, and it fails when a run does not end in ``BENCH PASS``.
+The length of the first four is set by the overhead frame of 104.8 us. The
+table below gives the wall time of each in ``make long-runs``, simulated on
+one thread.
 
 .. table:: Wall time of the long runs
 
@@ -1275,11 +1348,11 @@ idle or ordered-set payload meet an active deletion only in ``ordered_sets``,
 on clients 0, 1 and 3, where 1,273 of the 1,721 sent arrive after their
 client's first deletion.
 
-The twelve runs catch 29 of the 30 mutants drawn over all modules and 19 of
-the 20 drawn in control logic, against bars of 26 and 14, and reach 99.8% of
-the lines (963 of 965) and 99.7% of the branches (303 of 304) of the RTL, in
-the sign-off run of section 8.2. Two mutants of the draw survive them, one
-over all modules and one in control logic.
+The twelve runs catch 29 of the 30 mutants drawn over all modules and all 20
+drawn in control logic, against bars of 26 and 14, and reach 99.8% of the
+lines (967 of 969) and 99.7% of the branches (306 of 307) of the RTL, in the
+sign-off run of section 8.2. One mutant of the draw, over all modules,
+survives them.
 
 A deskew restart that does not stop lane 2's fetch can let the first column after alignment leave early with the
 same data. This shows only when lane 2 keeps lock through the restart and its
@@ -1304,9 +1377,14 @@ run reached. The column is not seen at a port, the lane synchronizers leave
 a cycle of uncertainty there, and the reference model has no cycle timing,
 so the testbench does not check this.
 
-A stuck bit of an elastic buffer's
-write pointer while it is full cannot be reached, because the buffer never
-fills while both sides run (section 3.1), and every run asserts that premise.
+The write pointer of an elastic buffer holds its value, without being
+cleared, in the last two lane cycles before the lane's flag falls (section
+5.2). A bit of it stuck there makes the read side take eight words that were
+never written. In the bench these are repeats of the first words after the
+hold, which change no lock. Markers with a wrong CRC show them, because each
+one read during the search is counted. ``reset_alone`` therefore ends the
+reset of lane 3 under such markers and bounds their count by the four lane
+cycles of section 5.2 in which no word is written.
 
 A miss count that is not cleared during the search shows only when a lane
 loses lock early after a relock. That needs three misses in all, one or two

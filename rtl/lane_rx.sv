@@ -27,7 +27,7 @@ module lane_rx (
   logic       core_in_reset;
   logic       core_in_reset_lane;
   logic       write_hold;
-  logic [2:0] hold_pipe;
+  logic [3:0] hold_pipe;
   logic       lane_in_reset;
   logic       lane_in_reset_core;
   logic       read_hold;
@@ -39,8 +39,15 @@ module lane_rx (
     .rst_n       (lane_reset_n)
   );
 
+  // The core's flag stays up after its reset until the lane's flag has been
+  // seen high. A lane whose clock is stopped through the reset then still
+  // clears its buffer before the read side lets go.
   always_ff @(posedge core_clk) begin
-    core_in_reset <= !core_rst_n;
+    if (!core_rst_n) begin
+      core_in_reset <= 1'b1;
+    end else if (lane_in_reset_core) begin
+      core_in_reset <= 1'b0;
+    end
   end
 
   sync_bit u_core_flag_sync (
@@ -51,14 +58,13 @@ module lane_rx (
 
   assign write_hold = !lane_reset_n || core_in_reset_lane;
 
-  // The write pointer clears two lane cycles after the in-reset flag rises,
-  // so the flag always reaches the read side ahead of the cleared pointer and
-  // no stale entry is read.
+  // The write pointer clears from three lane cycles after the flag rises to
+  // two before it falls, so the read side is held whenever the cleared
+  // pointer can reach it. Writes stay off until the flag has fallen.
   always_ff @(posedge lane_clk) begin
-    hold_pipe <= {hold_pipe[1:0], write_hold};
+    hold_pipe     <= {hold_pipe[2:0], write_hold};
+    lane_in_reset <= write_hold || (|hold_pipe);
   end
-
-  assign lane_in_reset = hold_pipe[0];
 
   sync_bit u_lane_flag_sync (
     .clk (core_clk),
@@ -66,11 +72,12 @@ module lane_rx (
     .q   (lane_in_reset_core)
   );
 
-  assign read_hold = !core_rst_n || lane_in_reset_core;
+  assign read_hold = !core_rst_n || core_in_reset || lane_in_reset_core;
 
-  // Retimed, so the flag rises with the first cycle without rx_valid
+  // Taken from the read hold, so the flag rises with the first cycle without
+  // rx_valid and stays up while a stopped lane waits for its clock
   always_ff @(posedge core_clk) begin
-    rx_lane_in_reset <= lane_in_reset_core;
+    rx_lane_in_reset <= read_hold;
   end
 
   // --------------------------------------------------------------------------
@@ -95,7 +102,7 @@ module lane_rx (
   logic       write_enable;
 
   assign full         = write_gray == {~read_gray_lane[3:2], read_gray_lane[1:0]};
-  assign write_enable = !(|hold_pipe) && !full;
+  assign write_enable = !lane_in_reset && !full;
 
   assign write_binary_next = write_binary + 4'd1;
 

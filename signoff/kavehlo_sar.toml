@@ -68,7 +68,7 @@ reason = "Gray pointers of the elastic buffers, one bit changes per step; synthe
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_lane*.u_lane_rx.core_in_reset", "g_lane*.u_lane_rx.hold_pipe"]
+from   = ["g_lane*.u_lane_rx.core_in_reset", "g_lane*.u_lane_rx.lane_in_reset"]
 reason = "in-reset flags between each lane and the core, static for many cycles"
 
 [[crossing]]
