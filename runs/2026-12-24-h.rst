@@ -310,8 +310,15 @@ Its first run repaired design rules (180 slew violations, 141 buffers and
 -52.5 ps to +0.1 ps in the repair's own timing, which uses wire-load
 estimates on the changed nets, EST-0027) and hold (22 buffers), and left
 580 nets to reroute. A first attempt beside the sign-off run filled the
-memory and was stopped; the second ran alone. Its routing and the checks
-that it can move are given below where they finished.
+memory and was stopped. The second ran alone, and its detailed route took
+the memory of a whole-block route (45.7 GB at 30% of its first iteration,
+1,508 violations, after 9 minutes), so the router worked over the whole
+block, not over the 580 nets alone. It was stopped there to free the
+machine for the check of the next RTL, and ``6_eco`` was not written.
+Why the incremental route spans the block (the fillers are removed and
+placed again around it, which may mark every row as changed) is the first
+question for the ECO stage, ahead of its next run and of ``make
+signoff-eco``.
 
 9. Not run
 ==========
