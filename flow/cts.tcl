@@ -26,7 +26,7 @@ proc place_at {inst x y} {
 
 proc new_buffer {name master input x y} {
   set buffer [odb::dbInst_create $::block $master $name]
-  set net    [odb::dbNet_create $::block $name]
+  set net    [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
@@ -281,7 +281,7 @@ foreach port $clock_ports {
   set loads [$port_net getITerms]
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set root [odb::dbInst_create $block $root_master clock_root_$port]
-  set net  [odb::dbNet_create $block clock_root_$port]
+  set net  [odb::dbNet_create $block clock_root_${port}_net]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -427,7 +427,7 @@ proc delay_in_front {inst count prefix} {
     set input [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK} ? $term : [continue]}}] 0]
     set name ${prefix}_[incr ::delayed]
     set buffer [odb::dbInst_create $::block $::delay_master $name]
-    set net    [odb::dbNet_create $::block $name]
+    set net    [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$input getNet]
     [$buffer findITerm Y] connect $net
@@ -591,7 +591,7 @@ foreach port $clock_ports {
   for {set step 0} {$step < $count} {incr step} {
     set loads [lmap term [$regs_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
     set buffer [odb::dbInst_create $block $clock_master clock_free_${port}_$step]
-    set net    [odb::dbNet_create $block clock_free_${port}_$step]
+    set net    [odb::dbNet_create $block clock_free_${port}_${step}_net]
     $net setSigType CLOCK
     foreach iterm $loads {
       $iterm disconnect
@@ -651,7 +651,7 @@ foreach port $balanced {
   set taps [list $port_net]
   for {set step 1} {$step <= $chain_length} {incr step} {
     set buffer [odb::dbInst_create $block $delay_master clock_delay_${port}_$step]
-    set net    [odb::dbNet_create $block clock_delay_${port}_$step]
+    set net    [odb::dbNet_create $block clock_delay_${port}_${step}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [lindex $taps end]
     [$buffer findITerm Y] connect $net

@@ -86,9 +86,9 @@ if {[llength $failed]} {
 # Names
 # ============================================================================
 
-# The tree stage names some nets after the buffer that drives them, and a
-# Verilog reader refuses a wire and a cell of one name. Those nets take a
-# suffix here, which changes no connection and no shape.
+# A Verilog reader refuses a wire and a cell of one name, as the tree stage
+# once made them. Such nets take a suffix here, which changes no connection
+# and no shape.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
