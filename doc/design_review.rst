@@ -270,8 +270,8 @@ gave the findings below.
    * - D10
      - The tree stage named 402 nets after the buffers that drive them. Yosys refused the final netlist (a wire and a cell of one name), which stopped four sign-off checks, and OpenSTA dropped 990 coupling entries of the SPEF.
      - Serious
-     - The final stage renames such nets with a ``_net`` suffix. The tree stage is to name them apart at the source on the next netlist.
-     - Record h, section 3
+     - The tree stage names each new net with a ``_net`` suffix, and the final stage renames any net that still shares a cell's name.
+     - Record h, section 3; the tree stage on record h's placed database: the same tree, no net named as a cell
    * - D11
      - The repair stage pads every hold endpoint to a flat 15 ps margin. Measured on the routed block, the placement estimate is within 3.8 ps of the extracted hold slack over the scan inputs at the 99th percentile at FF, and 28 to 32 ps over register data and SRAM pins.
      - Serious
