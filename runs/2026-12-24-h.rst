@@ -94,8 +94,9 @@ delay, lane and ``hclk`` delay, framer, root and SRAM tap nets), and
 coupling entries of the SPEF in the hand-off sessions (STA-1652). The
 final stage now renames these nets with a ``_net`` suffix, which changes
 no connection or shape (commit ``787cf39``), and the final stage, GDS,
-extraction and sign-off run were made again. The tree stage should name
-them apart at the source on the next netlist.
+extraction and sign-off run were made again. The tree stage now names
+its nets apart at the source (commit ``52c817e``): on this run's placed
+database it gave the same tree and no net named as a cell.
 
 4. Sign-off run
 ===============
