@@ -177,7 +177,7 @@ and the item stands in signoff/pending. The setup, hold, slew and drop
 failures stand there too, by class, each with its figure.
 
 4.1 Clock trees after routing
-----------------------------
+-----------------------------
 
 ``make reports`` read the trees with the extracted SPEF. The lane trees,
 ``hclk`` and the framer-port branch meet their limits, and the core tree
