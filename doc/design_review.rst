@@ -265,8 +265,8 @@ gave the findings below.
    * - D9
      - The AHB bridge registers write data bits 16 to 31 twice (``hold_wdata`` and ``reg_wdata``, 32 flops) although no register field lies above bit 15, so the final netlist reads ``ahb_hwdata[31:16]`` into flops whose outputs go nowhere, and the structure check found no unread input to match the allowed names.
      - Minor
-     - The allowed names now hold ``ahb_htrans[0]`` only. The bridge is to keep bits 15 to 0 alone at the next RTL change, and the names return then.
-     - Sign-off run of record h, structure check
+     - The AHB slave passes write data bits 15 to 0 to the bridge, whose holding and capture registers are 16 bits wide, so bits 31 to 16 of ``ahb_hwdata`` are unread inputs and are listed by name as allowed.
+     - Sign-off run of record h, structure check; the bench and coverage checks on the changed RTL (20 of 20 runs, 3 of 3 items)
    * - D10
      - The tree stage named 402 nets after the buffers that drive them. Yosys refused the final netlist (a wire and a cell of one name), which stopped four sign-off checks, and OpenSTA dropped 990 coupling entries of the SPEF.
      - Serious

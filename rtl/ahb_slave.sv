@@ -15,7 +15,11 @@ module ahb_slave (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
+  // No register field lies above bit 15, so write data bits 31 to 16 are
+  // not read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] ahb_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ahb_hready,
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hreadyout,
@@ -26,7 +30,7 @@ module ahb_slave (
   output logic        br_req,
   output logic        br_write,
   output logic [11:0] br_addr,
-  output logic [31:0] br_wdata,
+  output logic [15:0] br_wdata,
   input  logic        br_done,
   input  logic        br_error,
   input  logic [31:0] br_rdata,
@@ -118,6 +122,6 @@ module ahb_slave (
     br_addr  <= ahb_haddr;
   end
 
-  assign br_wdata = ahb_hwdata;
+  assign br_wdata = ahb_hwdata[15:0];
 
 endmodule

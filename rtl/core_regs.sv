@@ -14,10 +14,8 @@ module core_regs
   input  logic                          reg_wr_en,
   input  logic                          reg_rd_en,
   input  logic [11:0]                   reg_addr,
-  // No register field lies above bit 15.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]                   reg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  // No register field lies above bit 15, so the bridge carries bits 15 to 0.
+  input  logic [15:0]                   reg_wdata,
   output logic [31:0]                   reg_rdata,
   output logic                          irq,
 

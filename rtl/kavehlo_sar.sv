@@ -415,7 +415,7 @@ module kavehlo_sar
   logic                                 br_req;
   logic                                 br_write;
   logic [11:0]                          br_addr;
-  logic [31:0]                          br_wdata;
+  logic [15:0]                          br_wdata;
   logic                                 br_done;
   logic                                 br_error;
   logic [31:0]                          br_rdata;
@@ -450,7 +450,7 @@ module kavehlo_sar
   logic                                 reg_wr_en;
   logic                                 reg_rd_en;
   logic [11:0]                          reg_addr;
-  logic [31:0]                          reg_wdata;
+  logic [15:0]                          reg_wdata;
   logic [31:0]                          reg_rdata;
   logic                                 core_irq;
 

@@ -9,7 +9,7 @@ module reg_bridge (
   input  logic        br_req,
   input  logic        br_write,
   input  logic [11:0] br_addr,
-  input  logic [31:0] br_wdata,
+  input  logic [15:0] br_wdata,
   output logic        br_done,
   output logic        br_error,
   output logic [31:0] br_rdata,
@@ -22,7 +22,7 @@ module reg_bridge (
   output logic        reg_wr_en,
   output logic        reg_rd_en,
   output logic [11:0] reg_addr,
-  output logic [31:0] reg_wdata,
+  output logic [15:0] reg_wdata,
   input  logic [31:0] reg_rdata,
   input  logic        core_irq
 );
@@ -69,7 +69,7 @@ module reg_bridge (
 
   logic        hold_write;
   logic [11:0] hold_addr;
-  logic [31:0] hold_wdata;
+  logic [15:0] hold_wdata;
   logic        busy;
   logic        open;
   logic        finish;

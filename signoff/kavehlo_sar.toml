@@ -110,6 +110,14 @@ what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "SEQ and NONSEQ transfers are served alike"
 
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+  "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "no register field lies above bit 15, so the bridge carries write data bits 15 to 0 only"
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
