@@ -28,9 +28,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 
 # Mesh
+# M8 and M9 carry no signals, so their pitch costs no routing. At a 21.6 um
+# pitch the east strip beyond the last VDD strap (16 um) held the worst
+# static drop of the block, 2.42% at its clock leaf buffers (sign-off run
+# of record h, ir check), against at most 1.67% elsewhere; a 10.8 um pitch
+# brings every cell within about 6 um of an M9 strap of each rail.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 4.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
