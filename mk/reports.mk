@@ -2,15 +2,15 @@
 # reports.mk : extraction and the own reports on the routed block
 # ----------------------------------------------------------------------------
 
-REPORT_ODB    ?= $(BUILD)/6_final.odb
-REPORT_SPEF   ?= $(BUILD)/6_final.spef
+REPORT_ODB    ?= $(BUILD)/$(LAYOUT).odb
+REPORT_SPEF   ?= $(BUILD)/$(LAYOUT).spef
 FLOORPLAN_ODB ?= $(BUILD)/2_floorplan.odb
 PLACED_ODB    ?= $(BUILD)/5_dpl.odb
 REPORTS     := $(BUILD)/reports
 CASES       := build/reports/cases
 
 REPORT_NAMES := clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast \
-                buses_slow buses_fast slvt outline
+                buses_slow buses_fast slvt outline hold_buffers
 
 .PHONY: extract reports reports-cases
 
@@ -20,9 +20,9 @@ extract: $(REPORT_SPEF)
 # Extraction
 # ============================================================================
 
-$(BUILD)/6_final.spef: $(BUILD)/6_final.odb flow/extract.tcl
+$(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
 	@mkdir -p $(LOGS)
-	ODB=$(abspath $<) SPEF=$(abspath $@) $(OPENROAD) -log $(LOGS)/extract.log flow/extract.tcl
+	ODB=$(abspath $<) SPEF=$(abspath $@) $(OPENROAD) -log $(LOGS)/extract_$*.log flow/extract.tcl
 
 # ============================================================================
 # Reports
@@ -46,6 +46,7 @@ SPEF_RUN = SPEF=$(abspath $(REPORT_SPEF))
 $(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call report,clock_$(mode)_$(corner),scripts/clock_report.tcl,$(SPEF_RUN) TIMING_CORNER=$(corner) TIMING_MODE=$(mode),$(TIMED)))))
 $(foreach corner,slow fast,$(eval $(call report,buses_$(corner),scripts/bus_report.tcl,$(SPEF_RUN) TIMING_CORNER=$(corner),$(TIMED))))
 $(eval $(call report,slvt,scripts/slvt_share.tcl,,$(REPORT_ODB)))
+$(eval $(call report,hold_buffers,scripts/hold_buffers.tcl,,$(REPORT_ODB)))
 $(eval $(call report,outline,scripts/outline_report.tcl,FLOORPLAN_ODB=$(abspath $(FLOORPLAN_ODB)),$(REPORT_ODB) $(FLOORPLAN_ODB)))
 
 # Hold slack with the placement estimates that repair used against the
@@ -88,9 +89,9 @@ endef
 
 CASE_DIR = $(abspath $(CASES))
 
-.PHONY: case-hold-margin case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted
+.PHONY: case-hold-margin case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted case-hold-buffers
 
-reports-cases: case-hold-margin case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted
+reports-cases: case-hold-margin case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted case-hold-buffers
 
 # A slack list without its header, as a truncated file would be
 case-hold-margin:
@@ -129,3 +130,7 @@ case-outline: $(REPORT_ODB) $(PLACED_ODB)
 
 case-unrouted: $(PLACED_ODB)
 	$(call expect_failure,unrouted,ODB=$(abspath $(PLACED_ODB)) SPEF=$(CASE_DIR)/unrouted.spef $(OPENROAD) flow/extract.tcl,have no routed wire)
+
+# The placed database, before any repair, holds no hold buffer.
+case-hold-buffers: $(PLACED_ODB)
+	$(call expect_failure,hold-buffers,ODB=$(abspath $(PLACED_ODB)) $(OPENROAD) scripts/hold_buffers.tcl,MISS no hold buffer)
