@@ -273,6 +273,47 @@ foreach inst [$block getInsts] {
 }
 puts "tree nets split by placement: $split_count buffers added"
 
+# The builder can leave the buffer above a group of leaf buffers far from
+# that group: in record h, clkbuf_5_31 stood 93 um from the centre of its
+# seven leaf buffers at the east edge, and the routed net reached the
+# farthest with a 241.7 ps slew, behind which sat the latest core sinks.
+# A buffer whose loads are all leaf buffers, and whose loads' centre lies
+# more than 40 um away, is moved to that centre; its input net, which has
+# one load, takes the distance with a sharp edge.
+proc drives_buffers {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved_feeders 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set loads [lmap term [[[$inst findITerm Y] getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {![llength $loads]} {
+    continue
+  }
+  set feeder 1
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    if {![string match BUF* [[$load getMaster] getName]] || [drives_buffers $load]} {
+      set feeder 0
+      break
+    }
+  }
+  lassign [centre_of $loads] x y
+  lassign [$inst getLocation] buffer_x buffer_y
+  if {$feeder && abs($x - $buffer_x) + abs($y - $buffer_y) > 40 * $dbu} {
+    place_at $inst $x $y
+    incr moved_feeders
+  }
+}
+puts "buffers above leaf groups moved to the centre of their loads: $moved_feeders"
+
 # The port's own driver would see every branch of the tree. A strong
 # buffer beside each clock pin takes them over and keeps the edge sharp.
 set root_master [$db findMaster BUFx24_ASAP7_75t_SL]

@@ -16,7 +16,15 @@ set cells_before [llength [$block getInsts]]
 # Signals on M2 to M7, the clock trees on M4 to M7. M8 and M9 carry only
 # the power grid.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# With 0.25 on every layer, global route used M2 and M3 at 43% and 44% and
+# M5 to M7 at 20%, 27% and 6% (record h), and M2 then held 32,000 of the
+# 52,693 violations after the detailed router's first pass, most of them
+# end-of-line keep-outs, recheck and shorts beside the pins. The pin layers
+# get more room kept free and the upper layers take the wires.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
 
 # ============================================================================
 # Global route
@@ -66,6 +74,14 @@ write_db $build_dir/7_grt_design.odb
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 1 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 10 -max_passes 1 -verbose
+
+# Setup and hold moves above left slew violations (record h: 253 pins at
+# this stage, up to 485.9 ps on u_payload_buf word bit 76 and on hold
+# buffers ahead of g_deskew[2]'s SRAM, and 443 at sign-off), so design
+# rules are repaired once more after them.
+unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en scan_in*}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
