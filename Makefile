@@ -12,6 +12,9 @@ STAMPS   := $(BUILD)/stamps
 THREADS  := 4
 ROUTE_THREADS := 8
 
+# The signed-off layout: the routed block after the timing ECO
+LAYOUT   := 6_eco
+
 # The platform assigns DONT_USE_CELLS outright, so the whole list goes on
 # make's command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -126,8 +129,8 @@ scanshift: $(BUILD)/5_dpl.odb
 
 # The same on the final netlist, with the chains restitched after the tree
 .PHONY: scanshift-final
-scanshift-final: $(BUILD)/6_final.odb
-	DATABASE=$(BUILD)/6_final.odb CHAIN_LOG=$(LOGS)/6_scan.log scripts/scanshift/scanshift.sh
+scanshift-final: $(BUILD)/$(LAYOUT).odb
+	DATABASE=$(BUILD)/$(LAYOUT).odb CHAIN_LOG=$(LOGS)/6_scan.log scripts/scanshift/scanshift.sh
 
 # ============================================================================
 # Continuous integration
@@ -220,17 +223,12 @@ long-runs: $(LONG_DIR)/obj/bench
 # copies, the whole sign-off run in both modes, then the project's own
 # checks on the routed block. Every part runs even when one fails, and the target
 # fails when any did.
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
+signoff: $(BUILD)/$(LAYOUT).gds $(BUILD)/$(LAYOUT).spef
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) -D layout=$(LAYOUT) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory -k reports reports-cases scanshift-final xcheck long-runs || status=1; \
 	exit $$status
-
-# The checks that the timing ECO can move, on the database after it
-.PHONY: signoff-eco
-signoff-eco: $(BUILD)/6_eco.gds
-	$(SIGNOFF) -D layout=6_eco --only slack,electrical,clocks,routing,drc,lvs,equiv --out build/signoff/eco
 
 # ============================================================================
 # Final stages, hand-off views

@@ -48,10 +48,12 @@ $(eval $(call gds,6_eco))
 $(STAMPS)/6_eco: FORCE $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl constraints/shift.sdc $(COMMON))
 
+# The repair session routes, so it runs at the detailed router's thread
+# count, and its results repeat.
 $(BUILD)/6_eco.odb: $(STAMPS)/6_eco
 	@mkdir -p $(LOGS)
 	ECO_LIST=shift $(OPENROAD) -log $(LOGS)/6_eco_list.log flow/eco.tcl
-	$(OPENROAD) -log $(LOGS)/6_eco.log flow/eco.tcl
+	openroad -threads $(THREADS_7_route) -no_splash -exit -log $(LOGS)/6_eco.log flow/eco.tcl
 
 $(BUILD)/6_eco.def $(BUILD)/6_eco.v: $(BUILD)/6_eco.odb
 

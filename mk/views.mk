@@ -2,9 +2,9 @@
 # views.mk : hand-off views and the four-copy integration run
 # ----------------------------------------------------------------------------
 
-VIEWS_DB   ?= $(BUILD)/6_final.odb
-VIEWS_SPEF ?= $(BUILD)/6_final.spef
-VIEWS_GDS  ?= $(BUILD)/6_final.gds
+VIEWS_DB   ?= $(BUILD)/$(LAYOUT).odb
+VIEWS_SPEF ?= $(BUILD)/$(LAYOUT).spef
+VIEWS_GDS  ?= $(BUILD)/$(LAYOUT).gds
 HANDOFF    ?= $(BUILD)/handoff
 
 VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(HANDOFF) \

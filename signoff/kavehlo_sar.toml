@@ -6,10 +6,10 @@ include = "signoff/kavehlo_sar.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The routed block as the final stage writes it, or after the timing ECO
-# (-D layout=6_eco)
+# The signed-off layout is the routed block after the timing ECO; the
+# routed block before it is read with -D layout=6_final.
 [vars]
-layout = "6_final"
+layout = "6_eco"
 
 [files]
 synth = "build/kavehlo_sar/1_synth.v"
