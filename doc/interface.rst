@@ -70,7 +70,7 @@ synchronous to ``hclk``.
    ``ahb_htrans``       in         2      Transfer type (NONSEQ and SEQ start a transfer)
    ``ahb_hwrite``       in         1      Write
    ``ahb_hsize``        in         3      Transfer size, 2 (word) only
-   ``ahb_hwdata``       in         32     Write data, in the data phase
+   ``ahb_hwdata``       in         32     Write data, in the data phase (bits 31 to 16 are not read)
    ``ahb_hready``       in         1      Previous transfer complete
    ``ahb_hrdata``       out        32     Read data
    ``ahb_hreadyout``    out        1      Transfer complete

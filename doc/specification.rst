@@ -546,7 +546,7 @@ with ``set_false_path -hold``, one command for each bus with its reason.
    Read pointer, each lane         core_clk, lane_clkN   4 Gray    Two-flop synchronizer
    Elastic buffer words            lane_clkN, core_clk   8 x 67    Qualified by the write pointer
    Bridge request, acknowledge     hclk, core_clk, back  1 each    Two-flop synchronizer, four-phase
-   Bridge address and write data   hclk, core_clk        45        Qualified by the request
+   Bridge address and write data   hclk, core_clk        29        Qualified by the request
    Bridge read data                core_clk, hclk        32        Qualified by the acknowledge
    In-reset flags and interrupt    between domains       1 each    Two-flop synchronizer
    Resets                          ports, reset_sync     1 each    Reset synchronizer

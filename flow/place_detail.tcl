@@ -126,8 +126,9 @@ dict for {launch capture} $bus_pairs {
     incr moved
   }
 }
-if {$moved != 77} {
-  utl::error FLW 30 "bridge buses: moved $moved launching registers, expected 77"
+# 32 read data, 12 address, 16 write data and 1 write bits
+if {$moved != 61} {
+  utl::error FLW 30 "bridge buses: moved $moved launching registers, expected 61"
 }
 
 detailed_placement

@@ -31,7 +31,7 @@ dict set buses "bridge request" \
 dict set buses "bridge acknowledge" \
   [list 1 [get_clocks core_clk] [get_pins -quiet u_reg_bridge/u_ack_sync/meta*/D]]
 dict set buses "bridge address and write data" \
-  [list 45 [get_cells -quiet u_reg_bridge/hold_*] \
+  [list 29 [get_cells -quiet u_reg_bridge/hold_*] \
      [get_pins -quiet {u_reg_bridge/access_write*/D u_reg_bridge/reg_addr*/D u_reg_bridge/reg_wdata*/D}]]
 dict set buses "bridge read data" \
   [list 32 [get_cells -quiet u_reg_bridge/read_hold*] [get_pins -quiet u_reg_bridge/br_rdata*/D]]
