@@ -281,7 +281,11 @@ puts "tree nets split by placement: $split_count buffers added"
 # more than 40 um away, is moved to that centre; its input net, which has
 # one load, takes the distance with a sharp edge.
 proc drives_buffers {inst} {
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
