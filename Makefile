@@ -61,7 +61,7 @@ endef
 # ============================================================================
 
 $(STAMPS)/1_synth: FORCE
-	$(call stamp,$(RTL) flow/config.mk constraints/func.sdc,$(DONT_USE))
+	$(call stamp,$(RTL) flow/config.mk flow/synth_memories.tcl constraints/func.sdc,$(DONT_USE))
 
 $(BUILD)/1_synth.odb: $(STAMPS)/1_synth
 	$(ORFS_MAKE) clean_synth

@@ -282,3 +282,8 @@ gave the findings below.
      - Serious
      - The ECO stage repairs design rules before timing on the routed block.
      - Sign-off run of record h, electrical check; ECO stage of record h
+   * - D13
+     - The comparison of the final netlist with the RTL found 31 RTL registers without a partner and 4,990 more that could not be matched behind them. Synthesis had merged registers of equal next state (bit 3 of each lane's Gray and binary pointers, the deskew control's ``read`` into ``col_valid``, the gearbox's ``stage_valid`` into a valid copy), and had widened the payload buffer's two-entry arrays (``write_client``, ``write_row``, ``write_slot``) into one word, which renamed half of their bits.
+     - Serious
+     - The merged registers carry ``keep`` in the RTL, and the register arrays are mapped to flops before synthesis can widen them. The synthesized netlist then holds every listed register under its RTL name (28,114 flops against 28,104), and the bench passes unchanged.
+     - Sign-off run of record h, rtl check; synthesis of the changed sources; bench and coverage checks (20 of 20 runs)

@@ -43,6 +43,10 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_HIERARCHICAL       = 1
 export SYNTH_MINIMUM_KEEP_SIZE  = 0
 
+# Every RTL register keeps its own name in the netlist, so that the
+# netlist can be compared with the RTL register by register.
+export SYNTH_CANONICALIZE_TCL   = $(PROJECT_DIR)/flow/synth_memories.tcl
+
 # Plain Yosys adders and no generic ABC pass map faster arithmetic on
 # ASAP7 than the kit's full-adder cells.
 export SYNTH_ARGS               = -noabc

@@ -55,6 +55,9 @@ module deskew_ctrl
   assign start_next   = !aligned && !restart && !restart_cause && (&marker_captured);
   assign read_next    = aligned && !restart_cause && (&ready);
 
+  // Kept apart from col_valid, which has the same next state, so that the
+  // netlist holds every register of this block under its own name.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart       <= 1'b0;

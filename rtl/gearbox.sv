@@ -54,6 +54,9 @@ module gearbox #(
   logic                   flush;
   logic [256:0]           stage_block;
 
+  // stage_valid equals a valid copy of the shift network, and keep holds
+  // it as a register of its own in the netlist.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid  <= 1'b0;

@@ -106,6 +106,9 @@ module lane_rx (
 
   assign write_binary_next = write_binary + 4'd1;
 
+  // Bit 3 of a Gray count equals bit 3 of its binary count, and keep stops
+  // synthesis from merging the two registers.
+  (* keep *)
   always_ff @(posedge lane_clk) begin
     if (hold_pipe[2]) begin
       write_binary <= '0;
@@ -181,6 +184,7 @@ module lane_rx (
   assign read_binary_next = read_binary + 4'd1;
   assign read_word        = entry_word[read_binary[2:0]];
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (read_hold) begin
       read_binary <= '0;
