@@ -13,11 +13,11 @@
 # corner. The lane and AHB budgets count from that arrival, so their delays
 # are moved by it below. The hand-off copy of each corner carries its own
 # figures, and zero stands for ideal clocks.
-set insertion(lane_clk0) 179.3
-set insertion(lane_clk1) 181.0
-set insertion(lane_clk2) 179.6
-set insertion(lane_clk3) 180.6
-set insertion(hclk)      186.7
+set insertion(lane_clk0) 193.0
+set insertion(lane_clk1) 179.8
+set insertion(lane_clk2) 179.4
+set insertion(lane_clk3) 192.8
+set insertion(hclk)      188.9
 
 # ============================================================================
 # Clocks
