@@ -232,7 +232,7 @@ record 2026-12-24-g.
      - The core tree had 80.3 ps of skew at SS before repair against its plan of 60 ps.
      - Serious
      - Leaves more than 50 ps ahead of the late edge of the register arrivals get delay buffers, a buffer that also drives tree buffers is never delayed, and the stage names its five earliest and latest leaves.
-     - Tree stage record: 67.6 ps at SS, 63.3 ps at FF; the plan is still missed by 7.6 ps, and the routed tree of record h reads 110.9 ps at SS (open)
+     - Tree stage record: 67.6 ps at SS, 63.3 ps at FF; the plan is still missed by 7.6 ps, and the routed tree of record h reads 110.9 ps at SS. Record i moves a buffer that stands far from its leaf group (``clkbuf_5_31``, 93 um in record h) to the group: 66.4 ps at the tree stage (open)
    * - D6
      - A framer that gathers credit and reads in bank runs loses blocks, and the interface allowed any client in any cycle.
      - Serious
@@ -280,10 +280,15 @@ gave the findings below.
    * - D12
      - Setup repair at global route left 443 pins over the slew limit at SS (``u_payload_buf`` word bit 76 fans out to 16 loads at 486 ps, hold buffers ahead of ``g_deskew[2]``'s SRAM at 550 ps).
      - Serious
-     - The ECO stage repairs design rules before timing on the routed block.
-     - Sign-off run of record h, electrical check; ECO stage of record h
+     - The global route stage repairs design rules once more after its setup and hold repair (37 nets in record i), and the ECO stage repairs design rules before timing on the routed block.
+     - Sign-off run of record h, electrical check; global route stage and sign-off run of record i
    * - D13
      - The comparison of the final netlist with the RTL found 31 RTL registers without a partner and 4,990 more that could not be matched behind them. Synthesis had merged registers of equal next state (bit 3 of each lane's Gray and binary pointers, the deskew control's ``read`` into ``col_valid``, the gearbox's ``stage_valid`` into a valid copy), and had widened the payload buffer's two-entry arrays (``write_client``, ``write_row``, ``write_slot``) into one word, which renamed half of their bits.
      - Serious
      - The merged registers carry ``keep`` in the RTL, and the register arrays are mapped to flops before synthesis can widen them. The synthesized netlist then holds every listed register under its RTL name (28,114 flops against 28,104), and the bench passes unchanged.
      - Sign-off run of record h, rtl check; synthesis of the changed sources; bench and coverage checks (20 of 20 runs)
+   * - D14
+     - The ECO stage's detailed route works over the whole block although it rerouted 260 nets. In record i its first pass held 46.7 GB at 30%, against 30.8 GB at the same point of the full route, and it logged a pin without an access point on a net that the ECO had not touched. It was stopped with under 1 GB of memory left, so the repairs that the stage had made (83 slew nets, 12 cells swapped for setup, 26 hold buffers) never reached a routed database.
+     - Serious
+     - Open. The changed nets are to be routed without the router's whole-block pass, or at fewer threads, and the nets at a pin without an access point lose their wires before the first pass.
+     - ECO stage of record i

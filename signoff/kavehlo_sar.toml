@@ -55,6 +55,13 @@ reason = "scan chains are stitched after global placement; the RTL declares the 
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "chain ends on the scan outputs, whichever registers the scan order puts there, carry no function while scan_en and test_mode are low; the tester shifts them on scan_clk"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
 modes  = ["func"]
@@ -62,9 +69,8 @@ reason = "asynchronous resets, each released through its own reset_sync beside i
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_lane*.u_lane_rx.write_gray", "g_lane*.u_lane_rx.read_gray",
-          "g_lane*.u_lane_rx.write_binary", "g_lane*.u_lane_rx.read_binary"]
-reason = "Gray pointers of the elastic buffers, one bit changes per step; synthesis merges the top Gray bit with the top binary bit, which is the same flop"
+from   = ["g_lane*.u_lane_rx.write_gray", "g_lane*.u_lane_rx.read_gray"]
+reason = "Gray pointers of the elastic buffers, one bit changes per step"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -75,13 +81,6 @@ reason = "in-reset flags between each lane and the core, static for many cycles"
 scheme = "synchroniser"
 from   = ["u_reg_bridge.req", "u_reg_bridge.ack", "u_core_regs.irq", "u_core_reset.retime"]
 reason = "four-phase bridge request and acknowledge, interrupt and core in-reset flag into hclk"
-
-[[crossing]]
-scheme = "other"
-from   = ["g_lane*.u_lane_rx.input_word", "g_lane*.u_lane_rx.g_entry*.word", "u_reg_bridge.u_irq_sync.q"]
-to     = ["scan_out*"]
-modes  = ["func"]
-reason = "chain ends on the scan outputs, which carry no function while scan_en and test_mode are low; the tester shifts them on scan_clk"
 
 [[crossing]]
 scheme = "qualified"
