@@ -94,14 +94,14 @@ final database.
    ============================  =================  =================
    Clock                         SS                 FF
    ============================  =================  =================
-   ``core_clk``, mean            271.0 ps           200.2 ps
-   ``lane_clk0`` to ``3``, mean  274.9 to 278.5 ps  179.3 to 181.0 ps
-   ``hclk``, mean                280.0 ps           186.7 ps
-   ``scan_clk``, mean            279.7 ps           not written
-   Framer-port registers         77.0 to 83.4 ps    48.2 to 55.2 ps
+   ``core_clk``, mean            264.7 ps           193.4 ps
+   ``lane_clk0`` to ``3``, mean  275.7 to 297.0 ps  179.4 to 193.0 ps
+   ``hclk``, mean                287.5 ps           188.9 ps
+   ``scan_clk``, mean            266.6 ps           194.7 ps
+   Framer-port registers         76.1 to 81.7 ps    47.4 to 54.2 ps
    ============================  =================  =================
 
-The figures come from the routed block of runs 2026-12-24-h, which is not
+The figures come from the routed block of runs 2026-12-25-i, which is not
 signed off. Its core tree misses its skew target, so the chip's trees must
 be balanced to the figures of the signed-off block when it exists.
 
@@ -268,7 +268,7 @@ endpoint other than a reset pin. ``make integration-faults`` shows it
 failing on overlapping copies and on a framer budget tightened to 900 ps.
 
 The run on the views of the routed block of runs 2026-12-24-h gave the
-results below.
+results below. It has not been repeated on the views of record i.
 
 .. table:: Integration results
 
@@ -311,9 +311,9 @@ following ways.
 ``make views`` compares the framer-port slack of each model in a
 one-instance wrapper with the block's own timing of the same corner and
 writes the difference to ``framer_ss.rpt`` and ``framer_ff.rpt``. On the
-routed block of runs 2026-12-24-h the models read 13 to 15 ps less setup
-slack and 19 to 29 ps more hold slack than the block at SS, and 6 ps and
-10 to 15 ps at FF, so a chip that closes hold on the models must keep
+routed block of runs 2026-12-25-i the models read 13.0 to 14.6 ps less
+setup slack and 18.8 to 29.0 ps more hold slack than the block at SS, and
+6.1 to 6.3 ps and 9.7 to 14.7 ps at FF, so a chip that closes hold on the models must keep
 that much margin at the framer port.
 
 The abstract has no antenna data, because the kit has no antenna rules. It
