@@ -244,6 +244,9 @@ verdicts that had ended when this record was written are below.
    power        PASS     8 of 8
    parasitics   PASS     3 of 3
    corners      PASS     11 of 11
+   ir           FAIL     VDD 1.25%, VSS 1.36%; only the pending row of
+                         record h's VDD drop, which no longer fails
+   routing      PASS     6 of 6
    ===========  =======  ==================================================
 
 .. code-block:: text
@@ -281,3 +284,8 @@ as a netlist from commit ``8fdc183`` on keeps them apart.
 
 The ``rtl`` check fails as finding D13 expects, because this layout's
 netlist has the merged and renamed registers.
+
+The static drop met its limit on both rails with the 10.8 um M8 and M9
+pitch (VDD 1.25% against 2.42% in record h), and the ``ir`` check failed
+only because the pending row for the old drop no longer matched a
+failure. The row is removed.
