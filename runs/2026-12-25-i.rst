@@ -217,8 +217,9 @@ passed. The scan shift simulation of the final netlist was run as
 5.2 Sign-off run
 ----------------
 
-``signoff run`` ran in both modes at SS, TT and FF on ``6_final``. The
-verdicts that had ended when this record was written are below.
+``signoff run`` ran in both modes at SS, TT and FF on ``6_final`` in
+1 h 18 min and ended in SIGNOFF FAIL with 23 checks passed. Its verdicts
+are below.
 
 .. table:: Sign-off run on 6_final of record i
 
@@ -247,6 +248,15 @@ verdicts that had ended when this record was written are below.
    ir           FAIL     VDD 1.25%, VSS 1.36%; only the pending row of
                          record h's VDD drop, which no longer fails
    routing      PASS     6 of 6
+   slack        OPEN     33 of 42, the misses below, each pending
+   electrical   OPEN     11 of 13, 128 slew pins at SS, pending
+   rtl          OPEN     5 of 6, registers (finding D13), pending
+   clocks       FAIL     20 of 22, clock-pin slew at TT, below
+   constrained  PASS     19 of 19
+   exceptions   PASS     3 of 3
+   sdc          PASS     27 of 27
+   goals        PASS     1 of 1
+   record       OPEN     no runs/signoff.csv yet, pending
    ===========  =======  ==================================================
 
 .. code-block:: text
@@ -289,3 +299,19 @@ The static drop met its limit on both rails with the 10.8 um M8 and M9
 pitch (VDD 1.25% against 2.42% in record h), and the ``ir`` check failed
 only because the pending row for the old drop no longer matched a
 failure. The row is removed.
+
+The ``clocks`` check ran with the mended framer-port names for the first
+time. The framer-port registers are taken as offset on purpose, and every
+other register on a port path lies within the limit of the mean. It
+failed on the clock-pin slew at TT, which the sign-off holds to 60 ps on
+ASAP7: 182 of 28,104 clock pins are over, the worst
+``g_deskew[2].u_deskew/g_payload[2].payload_slot[10]/CLK`` at 129.5 ps.
+The project's clock report holds clock pins to the Liberty limit of
+320 ps only, so it passed them (160.6 ps at SS at the same pin). The tree
+stage and the clock report are to hold clock pins to 60 ps at TT, and the
+row stands in ``signoff/pending`` until then.
+
+.. code-block:: text
+
+   fail slew/func/TT: 129.51 ps (at most 60), g_deskew[2].u_deskew/g_payload[2].payload_slot[10]$_DFF_P_/CLK; 182 of 28104 pins over
+   SIGNOFF FAIL kavehlo_sar (not signed off): 23 passed; failed: crossings, ir, clocks; open: rtl, slack, electrical, record
