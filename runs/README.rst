@@ -27,14 +27,12 @@ that the detailed router left.
    2026-12-24-f  4        Global route          -262.4    -64.8     -44.3          n/a       n/a  31,871 with macros
    2026-12-24-g  4        Global route          -16.9     -0.345    +2.6           0         n/a  31,489 with macros
    2026-12-24-h  4        Sign-off run          -52.5     -0.904    -3.5           0         0    31,519 with macros
-   2026-12-25-i  4        Routed, ECO stopped   -24.5     -0.114    -0.2           0         0    31,645 with macros
+   2026-12-25-i  4        Sign-off run          -24.5     -0.078    -0.2           0         0    31,645 with macros
    ============  =======  ====================  ========  ========  =============  ========  ===  ==================
 
 Records a and b were made while the RTL units were still being integrated,
 and their databases were not kept, so only the figures that their logs
 printed at the time are given.
 
-The timing of record i is that of the ECO stage's listing on the routed
-block with the OpenRCX SPEF, read before its repairs, since the stage was
-stopped in its routing pass. The sign-off run of that record is on the
-same database.
+Record i was signed off on its routed block before the timing ECO
+(``6_final``), because the ECO's routing pass was stopped.
