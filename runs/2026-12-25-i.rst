@@ -185,7 +185,7 @@ with the OpenRCX SPEF.
    =====================================  ====================  ====================  ========
    Figure                                 Record h              This run              Limit
    =====================================  ====================  ====================  ========
-   core_clk min / max, skew, SS (ps)      276.9 / 387.8, 110.9  275.4 / 369.7, 94.2  350, 80
+   core_clk min / max, skew, SS (ps)      276.9 / 387.8, 110.9  275.4 / 369.7, 94.2   350, 80
    core_clk min / max, skew, FF (ps)      195.7 / 288.7, 92.9   193.2 / 269.7, 76.5   350, 80
    Worst clock-tree slew, SS (ps)         241.7                 160.6                 320
    Lane trees, max and skew, SS (ps)      309.1, 18.7           328.9, 19.4           350, 80
