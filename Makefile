@@ -31,7 +31,8 @@ export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
 export TMPDIR    := /tmp
 
 RTL    := $(sort $(wildcard rtl/*.sv))
-COMMON := flow/open.tcl constraints/func.sdc $(BUILD)/vars.tcl
+LIBS   := $(BUILD)/lib/libraries.txt
+COMMON := flow/open.tcl flow/libraries.tcl constraints/func.sdc $(BUILD)/vars.tcl $(LIBS)
 
 .PHONY: synth floorplan pdn place cts repair route ci-flow check-floorplan FORCE
 
@@ -73,13 +74,22 @@ $(BUILD)/1_synth.odb: $(STAMPS)/1_synth
 
 $(BUILD)/vars.tcl: $(BUILD)/1_synth.odb
 
+# Run-time copies of the sequential libraries, whose clock gates pass the
+# clock when ENA or SE is held, as the sign-off run times them
+$(STAMPS)/lib: FORCE $(BUILD)/vars.tcl
+	$(call stamp,flow/seq_libs.py $(BUILD)/vars.tcl)
+
+$(LIBS): $(STAMPS)/lib
+	python3 flow/seq_libs.py $(BUILD)/lib --vars $(BUILD)/vars.tcl > $@.new
+	mv $@.new $@
+
 # ============================================================================
 # Stages in OpenROAD
 # ============================================================================
 
 # stage OUTPUT, SCRIPT, INPUT[, ENVIRONMENT[, MORE INPUTS]]
 define stage
-$(STAMPS)/$(1): FORCE $(BUILD)/$(3)
+$(STAMPS)/$(1): FORCE $(BUILD)/$(3) $(LIBS)
 	$$(call stamp,$(BUILD)/$(3) $(2) $(COMMON) $(5),$(4))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1)
@@ -140,7 +150,7 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 .PHONY: ci ci-bench ci-early model image
 
-ci: ci-bench bench-cases xcheck ci-flow check-floorplan scanshift ci-early
+ci: ci-bench bench-cases lib-cases xcheck ci-flow check-floorplan scanshift ci-early
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -155,6 +165,12 @@ bench-cases:
 	sh tests/cases/bench_bad_inputs.sh || status=1; \
 	sh tests/cases/framer_rule.sh || status=1; \
 	exit $$status
+
+# The run-time library copies refuse a gate without its condition, a file
+# without gates, and a list without sequential libraries.
+.PHONY: lib-cases
+lib-cases:
+	sh tests/cases/seq_libs_cases.sh
 
 ci-early: $(BUILD)/4_stitch.odb
 	$(SIGNOFF) --early $(BUILD)/4_stitch.odb

@@ -105,10 +105,21 @@ proc split_sinks {sinks} {
   return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
 }
 
-proc gate_master {count} {
-  set size [expr {$count <= 4 ? 1 : ($count <= 10 ? 2 : ($count <= 18 ? 3 : 4))}]
+# A gate is sized by its registers and its wire. In record i, the routed
+# clock-pin slew at SS behind each gate followed about k * (n + w / 3),
+# with n registers and w um of half-perimeter (ICGx1 5.5, ICGx2 3.6 and
+# ICGx3 3.3 ps a unit, less an offset), and gates sized by register count
+# alone left 182 clock pins over the 60 ps limit at TT (SS is 1.24 to 1.48
+# times TT there): four registers 30 um apart behind an ICGx1, eight over
+# 40 um behind an ICGx2. Each size takes the load that keeps the routed
+# slew near 65 ps at SS; ICGx4 and ICGx5 are scaled from ICGx3 by drive.
+proc gate_master {sinks} {
+  set units [expr {[llength $sinks] + ([extent $sinks 1] + [extent $sinks 2]) / (3.0 * $::dbu)}]
+  set size  [expr {$units <= 10 ? 1 : ($units <= 18 ? 2 : ($units <= 24 ? 3 : ($units <= 32 ? 4 : 5)))}]
+  dict incr ::gate_sizes ICGx$size
   return [$::db findMaster ICGx${size}_ASAP7_75t_SL]
 }
+set gate_sizes {}
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -130,14 +141,14 @@ foreach gate $gates {
   set groups [split_sinks $sinks]
 
   set first [lindex $groups 0]
-  $gate swapMaster [gate_master [llength $first]]
+  $gate swapMaster [gate_master $first]
   place_at $gate {*}[centre_of [lmap sink $first {lindex $sink 0}]]
 
   set number 0
   foreach group [lrange $groups 1 end] {
     incr number
     set iterms [lmap sink $group {lindex $sink 0}]
-    set clone [odb::dbInst_create $block [gate_master [llength $group]] "[$gate getName]_clone$number"]
+    set clone [odb::dbInst_create $block [gate_master $group] "[$gate getName]_clone$number"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -152,7 +163,7 @@ foreach gate $gates {
     incr clones
   }
 }
-puts "clock gates: [llength $gates], clones added: $clones"
+puts "clock gates: [llength $gates], clones added: $clones, sizes: $gate_sizes"
 
 detailed_placement
 

@@ -9,11 +9,12 @@ source $::env(PLATFORM_TCL)
 set build_dir $::env(BUILD_DIR)
 
 # Corners
+source flow/libraries.tcl
 define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib [corner_libraries SLOW_LIB_FILES] {
   read_liberty -corner slow $lib
 }
-foreach lib $::env(FAST_LIB_FILES) {
+foreach lib [corner_libraries FAST_LIB_FILES] {
   read_liberty -corner fast $lib
 }
 

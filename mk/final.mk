@@ -45,7 +45,7 @@ $(eval $(call gds,6_eco))
 
 # The first session lists the shift mode's violating endpoints, and the
 # second repairs both modes' lists with func timed.
-$(STAMPS)/6_eco: FORCE $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+$(STAMPS)/6_eco: FORCE $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(LIBS)
 	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl constraints/shift.sdc $(COMMON))
 
 # The repair session routes, so it runs at the detailed router's thread

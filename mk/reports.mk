@@ -40,7 +40,7 @@ report-$(1): $(4)
 	  status=$$$$?; grep -E '^(MISS|PASS|FAIL)' $(REPORTS)/$(1).rpt; exit $$$$status
 endef
 
-TIMED := $(REPORT_ODB) $(REPORT_SPEF)
+TIMED := $(REPORT_ODB) $(REPORT_SPEF) $(LIBS)
 SPEF_RUN = SPEF=$(abspath $(REPORT_SPEF))
 
 $(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call report,clock_$(mode)_$(corner),scripts/clock_report.tcl,$(SPEF_RUN) TIMING_CORNER=$(corner) TIMING_MODE=$(mode),$(TIMED)))))

@@ -40,8 +40,9 @@ if {$parasitics eq "placement"} {
 # Libraries and design
 # ============================================================================
 
+source [file dirname [info script]]/../flow/libraries.tcl
 define_corners $corner
-foreach lib $::env([expr {$corner eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]) {
+foreach lib [corner_libraries [expr {$corner eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]] {
   read_liberty $lib
 }
 read_db $database
