@@ -115,17 +115,62 @@ foreach inst [$block getInsts] {
     dict set bridge_registers $register$bit $inst
   }
 }
+# Buffers that timing-driven placement put on a launching register's
+# output stay where the register stood before it moves. In record i,
+# u_reg_bridge/place15998 stood 70 um from read_hold[0], beside that
+# register's enable mux in the core, and the capturing side hung behind
+# it: the read data bits reached br_rdata in 190 to 392 ps at SS against
+# 110 to 139 ps for bits whose net had no such buffer, a spread of 281.6
+# ps. Those buffers are taken out before the move (their loads go to
+# their input net), and the repair below buffers the nets again from
+# the new places.
+proc unbuffer {net} {
+  set removed 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$load getMaster] getName]]} {
+      continue
+    }
+    # A buffer that drives a port (the end of a scan chain) stays.
+    set output [[$load findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getBTerms]]} {
+      continue
+    }
+    if {$output ne "NULL"} {
+      foreach term [$output getITerms] {
+        if {[$term isInputSignal]} {
+          $term disconnect
+          $term connect $net
+        }
+      }
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $load
+    incr removed
+    # A chain of buffers is followed from the same net.
+    return [expr {$removed + [unbuffer $net]}]
+  }
+  return $removed
+}
+
 set moved 0
+set unbuffered 0
 dict for {launch capture} $bus_pairs {
   dict for {key inst} $bridge_registers {
     if {![regexp "^${launch}(.*)\$" $key -> bit] || ![dict exists $bridge_registers $capture$bit]} {
       continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr unbuffered [unbuffer [$iterm getNet]]
+      }
     }
     lassign [[dict get $bridge_registers $capture$bit] getLocation] x y
     put $inst $x $y
     incr moved
   }
 }
+puts "bridge buses: $moved launching registers moved, $unbuffered buffers on their outputs taken out"
 # 32 read data, 12 address, 16 write data and 1 write bits
 if {$moved != 61} {
   utl::error FLW 30 "bridge buses: moved $moved launching registers, expected 61"
