@@ -298,112 +298,24 @@ foreach name [dict keys $touched] {
 }
 
 # ============================================================================
-# Routing
+# Guides for the changed nets
 # ============================================================================
 
+# The incremental global route gives the changed nets their guides, which
+# the database keeps. The detailed router runs in a session of its own
+# (flow/eco_route.tcl): in record i it ran here, beside the timing graph
+# and two corners of parasitics, and held 46.7 GB at 30% of its first
+# pass against 30.8 GB at the same point of the full route.
 global_route -end_incremental
 
-# The layers come from set_routing_layers above, because detailed_route
-# refuses its own layer options (DRT-0509).
-proc route {} {
-  global build_dir
-  detailed_route \
-    -output_drc $build_dir/reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -or_seed 1 \
-    -verbose 1
-}
+set file [open $eco_dir/touched_nets w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
 
-# The router can stop on a pin without access point (DRT-1231) on a net
-# that the ECO did not touch. The nets of that cell are then rerouted as
-# well, at most three times.
-file mkdir $build_dir/reports
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch route message]} {
-    break
-  }
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $message -> name]} {
-    utl::error FLW 84 "detailed_route: $message"
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      destroy_wire $net
-    }
-  }
-}
-
-# Rerouted long nets can break the antenna rule again, so repair and
-# route repeat until no diode goes in, at most three times.
-for {set pass 0} {$pass < 3 && [repair_antennas -ratio_margin 10]} {incr pass} {
-  route
-}
-check_antennas -report_file $build_dir/reports/eco_antennas.rpt
-
-if {![design_is_routed]} {
-  utl::error FLW 87 "the design has unrouted nets"
-}
-
-# ============================================================================
-# Filler and supplies
-# ============================================================================
-
-filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
-global_connect
-check_placement -verbose
-
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
-      incr unconnected
-    }
-  }
-}
-if {$unconnected} {
-  utl::error FLW 85 "$unconnected supply pins unconnected"
-}
-
-# ============================================================================
-# Views
-# ============================================================================
-
-# Written before extraction, which drops the router's patches
-write_db  $build_dir/6_eco.odb
-write_def $build_dir/6_eco.def
-
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build_dir/6_eco.v
-
-# ============================================================================
-# Reports
-# ============================================================================
-
-# The platform's rules hold one process corner, so one SPEF serves both.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/6_eco.spef
-file delete [$block getName].totCap
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco_dir/6_eco.spef
-}
+write_db $build_dir/6_eco_placed.odb
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -format end
-  report_checks -path_delay min -scenes $corner -format end
-}
 puts "delay cells inserted: $inserted"
 foreach item $leftover {
   puts "leftover: $item"

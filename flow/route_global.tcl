@@ -71,16 +71,22 @@ write_db $build_dir/7_grt_design.odb
 # with a progress line every iteration. A bound on the iterations would be
 # tighter, but repair_timing stopped with an assertion in its journal
 # (odb::dbDatabase::commitEco) when it reached one.
+# The ECO stage can't yet route on this machine (design review, finding
+# D14), so the last misses are taken here with margins on the global
+# route's estimates: in record i, setup read -9.1 ps here and -24.5 ps at
+# sign-off (SRAM write data at SS), so setup gets 15 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 1 -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 1 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 10 -max_passes 1 -verbose
 
 # Setup and hold moves above left slew violations (record h: 253 pins at
 # this stage, up to 485.9 ps on u_payload_buf word bit 76 and on hold
 # buffers ahead of g_deskew[2]'s SRAM, and 443 at sign-off), so design
-# rules are repaired once more after them.
+# rules are repaired once more after them. Record i still had 128 pins
+# over the 320 ps limit at sign-off (402.5 ps at worst), so this repair
+# keeps 10% of the limit in hand.
 unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en scan_in*}]
 global_route -start_incremental
 detailed_placement

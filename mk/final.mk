@@ -48,12 +48,21 @@ $(eval $(call gds,6_eco))
 $(STAMPS)/6_eco: FORCE $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(LIBS)
 	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl constraints/shift.sdc $(COMMON))
 
-# The repair session routes, so it runs at the detailed router's thread
-# count, and its results repeat.
-$(BUILD)/6_eco.odb: $(STAMPS)/6_eco
+# The repair session writes 6_eco_placed, and the route session, which
+# loads no parasitics, routes it at its own fixed thread count.
+THREADS_6_eco_route := 4
+
+$(BUILD)/6_eco_placed.odb: $(STAMPS)/6_eco
 	@mkdir -p $(LOGS)
 	ECO_LIST=shift $(OPENROAD) -log $(LOGS)/6_eco_list.log flow/eco.tcl
-	openroad -threads $(THREADS_7_route) -no_splash -exit -log $(LOGS)/6_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(LOGS)/6_eco.log flow/eco.tcl
+
+$(STAMPS)/6_eco_route: FORCE $(BUILD)/6_eco_placed.odb
+	$(call stamp,$(BUILD)/6_eco_placed.odb flow/eco_route.tcl $(COMMON),$(THREADS_6_eco_route))
+
+$(BUILD)/6_eco.odb: $(STAMPS)/6_eco_route
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	openroad -threads $(THREADS_6_eco_route) -no_splash -exit -log $(LOGS)/6_eco_route.log flow/eco_route.tcl
 
 $(BUILD)/6_eco.def $(BUILD)/6_eco.v: $(BUILD)/6_eco.odb
 
