@@ -105,21 +105,10 @@ proc split_sinks {sinks} {
   return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
 }
 
-# A gate is sized by its registers and its wire. In record i, the routed
-# clock-pin slew at SS behind each gate followed about k * (n + w / 3),
-# with n registers and w um of half-perimeter (ICGx1 5.5, ICGx2 3.6 and
-# ICGx3 3.3 ps a unit, less an offset), and gates sized by register count
-# alone left 182 clock pins over the 60 ps limit at TT (SS is 1.24 to 1.48
-# times TT there): four registers 30 um apart behind an ICGx1, eight over
-# 40 um behind an ICGx2. Each size takes the load that keeps the routed
-# slew near 65 ps at SS; ICGx4 and ICGx5 are scaled from ICGx3 by drive.
-proc gate_master {sinks} {
-  set units [expr {[llength $sinks] + ([extent $sinks 1] + [extent $sinks 2]) / (3.0 * $::dbu)}]
-  set size  [expr {$units <= 10 ? 1 : ($units <= 18 ? 2 : ($units <= 24 ? 3 : ($units <= 32 ? 4 : 5)))}]
-  dict incr ::gate_sizes ICGx$size
+proc gate_master {count} {
+  set size [expr {$count <= 4 ? 1 : ($count <= 10 ? 2 : ($count <= 18 ? 3 : 4))}]
   return [$::db findMaster ICGx${size}_ASAP7_75t_SL]
 }
-set gate_sizes {}
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -141,14 +130,14 @@ foreach gate $gates {
   set groups [split_sinks $sinks]
 
   set first [lindex $groups 0]
-  $gate swapMaster [gate_master $first]
+  $gate swapMaster [gate_master [llength $first]]
   place_at $gate {*}[centre_of [lmap sink $first {lindex $sink 0}]]
 
   set number 0
   foreach group [lrange $groups 1 end] {
     incr number
     set iterms [lmap sink $group {lindex $sink 0}]
-    set clone [odb::dbInst_create $block [gate_master $group] "[$gate getName]_clone$number"]
+    set clone [odb::dbInst_create $block [gate_master [llength $group]] "[$gate getName]_clone$number"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -163,7 +152,7 @@ foreach gate $gates {
     incr clones
   }
 }
-puts "clock gates: [llength $gates], clones added: $clones, sizes: $gate_sizes"
+puts "clock gates: [llength $gates], clones added: $clones"
 
 detailed_placement
 
@@ -328,6 +317,48 @@ foreach inst [$block getInsts] {
   }
 }
 puts "buffers above leaf groups moved to the centre of their loads: $moved_feeders"
+
+# Gates are sized by their registers and their wire once the tree is
+# built. In record i, the routed clock-pin slew at SS behind each gate
+# followed about k * (n + w / 3), with n registers and w um of
+# half-perimeter around the gate and its registers (ICGx1 5.5, ICGx2 3.6
+# and ICGx3 3.3 ps a unit, less an offset), and gates sized by register
+# count alone left 182 clock pins over the 60 ps limit at TT (SS is 1.24
+# to 1.48 times TT there): four registers 30 um apart behind an ICGx1,
+# eight over 40 um behind an ICGx2. Each size takes the load that keeps
+# the routed slew near 65 ps at SS; ICGx4 and ICGx5 are scaled from
+# ICGx3 by drive. Sized so before the tree builder, the same gates gave a
+# core tree 35 ps later (387.8 ps against 352.1 ps at its latest sink at
+# SS, placement estimates, same placed database), so the builder sees the
+# count-based sizes, and the gates grow here. Every size has the same
+# clock pin load (2.2 fF at SS), so the tree above is unchanged.
+set gate_growth {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICGx(\d)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set points [list [list $inst $x $y]]
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $iterm $x $y]
+      incr count
+    }
+  }
+  set units [expr {$count + ([extent $points 1] + [extent $points 2]) / (3.0 * $dbu)}]
+  set need  [expr {$units <= 10 ? 1 : ($units <= 18 ? 2 : ($units <= 24 ? 3 : ($units <= 32 ? 4 : 5)))}]
+  if {$need > $size} {
+    $inst swapMaster [$db findMaster ICGx${need}_ASAP7_75t_SL]
+    dict incr gate_growth "ICGx$size to ICGx$need"
+  }
+}
+puts "clock gates sized up for their load and wire: [expr {[llength $gate_growth] ? $gate_growth : 0}]"
 
 # The port's own driver would see every branch of the tree. A strong
 # buffer beside each clock pin takes them over and keeps the edge sharp.
