@@ -12,8 +12,10 @@ STAMPS   := $(BUILD)/stamps
 THREADS  := 4
 ROUTE_THREADS := 8
 
-# The signed-off layout: the routed block after the timing ECO
-LAYOUT   := 6_eco
+# The signed-off layout: the routed block. The timing ECO's layout
+# (6_eco) is read with LAYOUT=6_eco once its routing fits in memory
+# (design review, finding D14).
+LAYOUT   := 6_final
 
 # The platform assigns DONT_USE_CELLS outright, so the whole list goes on
 # make's command line. DFFHQx4 has no scan twin.
@@ -80,6 +82,7 @@ $(STAMPS)/lib: FORCE $(BUILD)/vars.tcl
 	$(call stamp,flow/seq_libs.py $(BUILD)/vars.tcl)
 
 $(LIBS): $(STAMPS)/lib
+	@mkdir -p $(@D)
 	python3 flow/seq_libs.py $(BUILD)/lib --vars $(BUILD)/vars.tcl > $@.new
 	mv $@.new $@
 

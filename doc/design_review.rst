@@ -290,5 +290,35 @@ gave the findings below.
    * - D14
      - The ECO stage's detailed route works over the whole block although it rerouted 260 nets. In record i its first pass held 46.7 GB at 30%, against 30.8 GB at the same point of the full route, and it logged a pin without an access point on a net that the ECO had not touched. It was stopped with under 1 GB of memory left, so the repairs that the stage had made (83 slew nets, 12 cells swapped for setup, 26 hold buffers) never reached a routed database.
      - Serious
-     - Open. The changed nets are to be routed without the router's whole-block pass, or at fewer threads, and the nets at a pin without an access point lose their wires before the first pass.
-     - ECO stage of record i
+     - Open. The routing now runs in a session of its own without parasitics or timing (``flow/eco_route.tcl``), at 4 threads. Tried on record i's ``6_final``, that session held 43 GB while it read the routed block's guides (1,000,000 of them), before its first pass, so the import of the whole routed block, not the threads or the timing data, fills the memory. Until the changed nets can be routed without that import, the global route stage takes the last misses with margins (15 ps of setup, 10% of slew).
+     - ECO stage of record i; ECO trial on record i's database (record j, section 4)
+
+The second routed block (runs/ record 2026-12-25-i) was read through its
+whole sign-off run and its own reports, and gave the findings below. The
+figures of the fixes come from runs/ record 2026-12-25-j.
+
+.. list-table:: Findings of the second routed block
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D15
+     - The sign-off run found shift-mode hold misses at FF that the flow's own timing of the same database and SPEF did not see: 145 read data inputs of lane 2's elastic buffer (``g_lane[2].u_lane_rx/rx_block[30]/D`` at -20.3 ps) and 8 first flops of scan chains (``scan_in[32]`` into ``u_payload_buf/g_entry[4].word[74]/SI`` at -27.8 ps). The platform's sequential libraries make the clock gates' fall arc conditional on ``(ENA) + (!ENA * SE)``, and OpenSTA passes no clock through a gate whose SE is held at 1: in shift mode, where ``test_mode`` holds SE, the flow left every register behind a gate untimed (the two paths above read 'no paths'), and the mean register arrival that the port budgets count from moved.
+     - Serious
+     - Every stage and the own reports read run-time copies of the sequential libraries without that condition (``flow/seq_libs.py``, made by make into the build folder, never committed). With them, the flow's timing of record i's database gives the sign-off run's figures for both paths (-20.3 and -27.8 ps), and the shift-mode repair sees the gated registers.
+     - Timing of record i's database with both library sets; ``make lib-cases`` (three bad inputs refused); shift-mode hold in record j
+   * - D16
+     - 182 of 28,104 clock pins were over the 60 ps clock-pin slew limit at TT, all behind clock gates sized by register count alone: ``g_deskew[2]``'s payload gates (ICGx2, eight registers over 40 um, 129.5 ps), and ICGx1 clones with four registers 25 to 30 um apart. The routed slew behind each gate followed the registers plus a third of the half-perimeter in um.
+     - Serious
+     - After the tree is built, each gate grows to the size that its registers and wire ask (``flow/cts.tcl``). Sized so before the tree builder, the same gates gave a core tree 35 ps later at its latest sink, so the builder still sees the count-based sizes; all sizes have the same clock pin load.
+     - Tree stage record of record j; clocks check of record j
+   * - D17
+     - The bridge read data reached ``br_rdata`` in 190 to 392 ps at SS for bits 0 to 28 and 110 to 139 ps for bits 29 to 31, a spread of 281.6 ps against 120. ``read_hold[0]`` had been moved beside ``br_rdata[0]``, but the buffer that placement had put on its output (``place15998``) stayed 70 um away beside the register's enable mux, and the capturing side's gate hung behind it.
+     - Minor
+     - Buffers on a launching register's output lose their place to the output net before the register moves; the repair that follows buffers the net from the new places. The placement of record j left no such buffer (the step found none), so the record shows whether another cause remains.
+     - Bus report of record j
+

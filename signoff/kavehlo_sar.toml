@@ -6,10 +6,10 @@ include = "signoff/kavehlo_sar.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The signed-off layout is the routed block after the timing ECO; the
-# routed block before it is read with -D layout=6_final.
+# The signed-off layout is the routed block; the layout after the timing
+# ECO is read with -D layout=6_eco.
 [vars]
-layout = "6_eco"
+layout = "6_final"
 
 [files]
 synth = "build/kavehlo_sar/1_synth.v"
