@@ -58,7 +58,7 @@ pin-table: $(HANDOFF)/kavehlo_sar.lef
 # Timing views, one corner a session
 # ============================================================================
 
-TIMING_INPUTS := $(VIEWS_DB) $(VIEWS_SPEF) flow/views/load.tcl flow/views/timing.tcl
+TIMING_INPUTS := $(VIEWS_DB) $(VIEWS_SPEF) flow/views/load.tcl flow/views/timing.tcl flow/libraries.tcl $(LIBS)
 
 $(HANDOFF)/kavehlo_sar_%.lib $(HANDOFF)/kavehlo_sar_func_%.sdc: $(TIMING_INPUTS) constraints/handoff/func.sdc
 	@mkdir -p $(HANDOFF)/logs

@@ -52,7 +52,8 @@ if {$side eq "block"} {
   source $::env(FLOW_VARS)
   source $::env(PLATFORM_TCL)
   set corner $::env(VIEWS_CORNER)
-  set libraries [expr {$corner eq "ss" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+  source [file dirname [info script]]/../libraries.tcl
+  set libraries [corner_libraries [expr {$corner eq "ss" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]]
   foreach lib [concat $libraries $out_dir/kavehlo_sar_$corner.lib] {
     read_liberty $lib
   }

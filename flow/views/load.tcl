@@ -11,9 +11,13 @@ set spef     $::env(VIEWS_SPEF)
 
 # A session holds one corner only. With two, write_timing_model gives the
 # fast view the slow clock-to-output.
+# The sequential libraries are the run-time copies that the stages read
+# (flow/libraries.tcl): with the platform's own, no register behind a
+# clock gate is timed in shift mode, and the mean clock arrival moves.
+source [file dirname [info script]]/../libraries.tcl
 switch -- $corner {
-  ss      { set libraries $::env(SLOW_LIB_FILES) }
-  ff      { set libraries $::env(FAST_LIB_FILES) }
+  ss      { set libraries [corner_libraries SLOW_LIB_FILES] }
+  ff      { set libraries [corner_libraries FAST_LIB_FILES] }
   default { utl::error FLW 200 "VIEWS_CORNER must be ss or ff, not '$corner'" }
 }
 foreach lib $libraries {
