@@ -322,3 +322,8 @@ figures of the fixes come from runs/ record 2026-12-25-j.
      - Buffers on a launching register's output lose their place to the output net before the register moves; the repair that follows buffers the net from the new places. The placement of record j left no such buffer (the step found none), so the record shows whether another cause remains.
      - Bus report of record j
 
+   * - D18
+     - In shift mode every framer output missed hold at FF (259 of 259, ``fr_rsp_data[3]`` at -94.4 ps in the sign-off run of record i). The shift budgets count hold from the mean ``scan_clk`` arrival at the registers, about 300 ps at SS, while the framer-port registers launch from the early branch at about 85 ps, and the delay that would meet hold breaks the functional budget of 306 ps from the ``core_clk`` pin.
+     - Serious
+     - Every framer output is held at 0 while ``scan_en`` is high (specification, sections 3.9 and 13.1). The gate is a NOR2 of the register's QN and ``scan_en`` in place of the inverter, so the functional path keeps its number of cells, and in shift the outputs are constant and carry no hold check. The testbench checks the outputs over eight cycles of ``scan_en`` at the end of ``reset_together`` and fails on the RTL without the gate.
+     - ``reset_together`` on RTL with and without the gate; shift-mode output hold in the next sign-off run

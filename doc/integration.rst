@@ -232,8 +232,8 @@ the die edge, in um.
 The block has 40 chains, each between ``scan_in[k]`` and ``scan_out[k]`` on
 the north edge. Shift runs with ``test_mode`` and ``scan_en`` high and
 ``scan_clk`` at 100 MHz on all six clock ports. ``scan_en`` high puts every
-scan flop on its scan input and opens every clock gate, and ``test_mode``
-high holds every synchronized reset released. The placement run of runs
+scan flop on its scan input, opens every clock gate and holds every framer
+output at 0, and ``test_mode`` high holds every synchronized reset released. The placement run of runs
 2026-12-24-c built the chains below.
 
 .. table:: Scan chains

@@ -89,7 +89,8 @@ The test ports are static in functional mode.
    Port                 Direction  Width  Function
    ===================  =========  =====  ========================================================
    ``test_mode``        in         1      Holds every synchronized reset released, 0 in function
-   ``scan_en``          in         1      Shift enable of every chain and clock gate
+   ``scan_en``          in         1      Shift enable of every chain and clock gate, holds
+                                          every framer output at 0
    ``scan_in``          in         40     Chain inputs
    ``scan_out``         out        40     Chain outputs
    ===================  =========  =====  ========================================================

@@ -363,7 +363,9 @@ of core reset, in a cycle without a response, ``fr_rsp_valid``,
 no reset, because a reset gate would sit on the macro read path (section
 13.1), so during a core reset ``fr_rsp_data`` is not defined. In the first
 cycle of a core reset it can still carry the word of a read in flight, with
-``fr_rsp_valid`` low.
+``fr_rsp_valid`` low. While ``scan_en`` is high, every framer output
+(``fr_ready``, ``fr_rsp_valid``, ``fr_rsp_underflow`` and ``fr_rsp_data``) is
+0, so the framer sees no shifted data (section 13.1).
 
 4. Registers
 ============
@@ -1061,9 +1063,10 @@ underflow carries an all-zero word, and that ``fr_rsp_valid`` and
 zero there too, except while the core domain is in reset and in the cycle
 after, because its register has no reset. The testbench takes the core
 domain's reset from ``core_rst_n`` through the synchronizer and the two
-retiming flops of section 5.2. The AHB master runs single transfers, and the
-first transfer after each reset is placed in the first cycle after its
-release.
+retiming flops of section 5.2. While ``scan_en`` is high the framer model
+makes no request and checks only that every framer output is 0. The AHB
+master runs single transfers, and the first transfer after each reset is
+placed in the first cycle after its release.
 
 Two runs read in bank runs. Every client whose next word lies in the current
 bank is read, the largest credit first, and the bank changes after a cycle in
@@ -1167,10 +1170,11 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
                                        follows. Lane 3 shows in reset and no lane locks until
                                        the clock runs again, none locks after it, and every
                                        client resumes on new streams
-   reset_together   0         13,700   All resets at minimum length from the start state and     5.2
+   reset_together   0         13,700   All resets at minimum length from the start state and     5.2, 3.9
                                        in each of 14 hclk cycles of a bridge write;
                                        ``ahb_hresetn`` alone in each of those cycles leaves the
-                                       old or the new value; traffic afterwards
+                                       old or the new value; traffic afterwards, then every
+                                       framer output at 0 for eight cycles of ``scan_en`` high
    lock_loss        0         353,900  Lanes 320 blocks apart, beyond the deskew buffer, never   3.2, 3.3, 4
                                        align; calendar B and a threshold written in traffic,
                                        16-bit access, unlisted address; lane 2 loses lock and
@@ -1736,8 +1740,8 @@ The framer outputs are timed against the ``core_clk`` pin. An output has
 derate), the ``SDFHx1`` clock to QN of about 102 ps and the port buffer
 beside the pin of about 47 ps take 296 ps, which leaves 10 ps, and a 180 ps
 branch would miss by 32 ps. Each output therefore stands in one row beside
-its pin: port buffer, then the inverter after the QN-only register, then
-the register.
+its pin: port buffer, then the shift gate that takes the place of the
+inverter after the QN-only register, then the register.
 
 The macro read of cycle 3 (section 3.9) launches at an SRAM clock pin, which
 is clocked with the core registers, and is captured by a response data
@@ -1768,10 +1772,12 @@ read latency is fixed, so no stage can be added to this path.
 
 In shift mode every output is timed to ``scan_clk`` with its budget counted
 from the mean register arrival, about 300 ps at SS, while a framer output
-launches from the early branch at about 85 ps. A framer output then misses
-hold by about 100 ps at SS and FF, and the delay that would meet it (nine
-``BUFx2`` in run 2026-12-24-f, about 300 ps at SS) takes the output past its
-functional budget of 306 ps from the pin. Both can only hold with a mean
-core insertion below about 280 ps at SS. Shift-mode repair therefore leaves
-the framer outputs, and their shift-mode hold is an open item. During shift
-the framer's own flops capture their scan inputs, not these ports.
+launches from the early branch at about 85 ps. Driven by its register, a
+framer output would miss hold by about 100 ps at SS and FF, and the delay
+that would meet it (nine ``BUFx2`` in run 2026-12-24-f, about 300 ps at SS)
+would take the output past its functional budget of 306 ps from the pin.
+Every framer output is therefore held at 0 while ``scan_en`` is high (section
+3.9). The gate takes the place of the inverter after the QN-only register,
+so the functional path keeps its cells, and in shift the outputs are
+constant and carry no hold check. During shift the framer's own flops
+capture their scan inputs, not these ports.

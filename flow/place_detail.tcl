@@ -31,6 +31,27 @@ proc input_net {inst} {
   return NULL
 }
 
+# The driver among a gate's inputs that is a register, else the first
+proc register_before {inst} {
+  set first NULL
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {[[$driver getMaster] isSequential]} {
+      return $driver
+    }
+    if {$first eq "NULL"} {
+      set first $driver
+    }
+  }
+  return $first
+}
+
 proc pin_height {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -42,8 +63,8 @@ proc put {inst x y} {
 }
 
 # Each framer output stands in one row beside its pin: port buffer, then
-# the inverter after the QN-only register. A response data register sits
-# at the height of its macro read pin, two to a row, and its inverter
+# the shift gate after the QN-only register. A response data register sits
+# at the height of its macro read pin, two to a row, and its gate
 # beside it, so the macro read path runs straight east.
 set read_macro [lindex [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [$inst getName] : [continue]}
@@ -57,13 +78,13 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set buffer   [driver_of [$bterm getNet]]
-  set inverter [driver_of [input_net $buffer]]
-  set register [driver_of [input_net $inverter]]
+  set gate     [driver_of [input_net $buffer]]
+  set register [register_before $gate]
   set y [pin_height $bterm]
   put $buffer [expr {$east - [[$buffer getMaster] getWidth]}] $y
   incr placed_cells
   if {![string match SDFH* [[$register getMaster] getName]]} {
-    put $inverter [expr {$east - 2 * $dbu}] $y
+    put $gate [expr {$east - 2 * $dbu}] $y
     incr placed_cells
     continue
   }
@@ -74,7 +95,7 @@ foreach bterm [$block getBTerms] {
     set register_x [expr {$east - ($bit < 128 ? 3.5 : 5.8) * $dbu}]
   }
   put $register $register_x $y
-  put $inverter [expr {$register_x + [[$register getMaster] getWidth]}] $y
+  put $gate [expr {$register_x + [[$register getMaster] getWidth]}] $y
   incr placed_cells 2
 }
 

@@ -5,6 +5,7 @@
 module framer_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic         fr_ready,
   input  logic         fr_req_valid,
   input  logic [2:0]   fr_req_client,
@@ -18,22 +19,23 @@ module framer_port (
   input  logic [255:0] rd_data
 );
 
-  // Keep logic off the port side of these registers, which sit on an early
-  // clock branch to meet the east edge budget.
+  // These registers sit on an early clock branch to meet the east edge
+  // budget, so only the shift gate stands on their port side.
 
   // --------------------------------------------------------------------------
   // Ready after reset
   // --------------------------------------------------------------------------
 
   logic [2:0] settle;
+  logic       ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle   <= '0;
-      fr_ready <= 1'b0;
+      settle <= '0;
+      ready  <= 1'b0;
     end else begin
-      settle   <= {settle[1:0], 1'b1};
-      fr_ready <= settle[2];
+      settle <= {settle[1:0], 1'b1};
+      ready  <= settle[2];
     end
   end
 
@@ -45,7 +47,7 @@ module framer_port (
     if (!rst_n) begin
       rq_valid <= 1'b0;
     end else begin
-      rq_valid <= fr_req_valid && fr_ready;
+      rq_valid <= fr_req_valid && ready;
     end
   end
 
@@ -60,18 +62,35 @@ module framer_port (
   // The data register has no reset, so no gate stands between the bank mux
   // and its D pin on the slowest path of the block. Out of reset the bank
   // mux gives zero in a cycle without a response.
+  logic         rsp_valid;
+  logic         rsp_underflow;
+  logic [255:0] rsp_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fr_rsp_valid     <= 1'b0;
-      fr_rsp_underflow <= 1'b0;
+      rsp_valid     <= 1'b0;
+      rsp_underflow <= 1'b0;
     end else begin
-      fr_rsp_valid     <= rd_valid;
-      fr_rsp_underflow <= rd_underflow;
+      rsp_valid     <= rd_valid;
+      rsp_underflow <= rd_underflow;
     end
   end
 
   always_ff @(posedge clk) begin
-    fr_rsp_data <= rd_data;
+    rsp_data <= rd_data;
   end
+
+  // --------------------------------------------------------------------------
+  // Shift gate
+  // --------------------------------------------------------------------------
+
+  // The outputs stay low while scan_en is high. In shift the early branch
+  // launches about 200 ps ahead of the mean scan_clk arrival, which the
+  // shift budgets count hold from, and the functional budget from the
+  // core_clk pin leaves no room for that much delay.
+  assign fr_ready         = ready & ~scan_en;
+  assign fr_rsp_valid     = rsp_valid & ~scan_en;
+  assign fr_rsp_underflow = rsp_underflow & ~scan_en;
+  assign fr_rsp_data      = rsp_data & {256{~scan_en}};
 
 endmodule

@@ -395,6 +395,7 @@ module kavehlo_sar
   framer_port u_framer_port (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .fr_ready           (fr_ready),
     .fr_req_valid       (fr_req_valid),
     .fr_req_client      (fr_req_client),
