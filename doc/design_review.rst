@@ -310,20 +310,46 @@ figures of the fixes come from runs/ record 2026-12-25-j.
      - The sign-off run found shift-mode hold misses at FF that the flow's own timing of the same database and SPEF did not see: 145 read data inputs of lane 2's elastic buffer (``g_lane[2].u_lane_rx/rx_block[30]/D`` at -20.3 ps) and 8 first flops of scan chains (``scan_in[32]`` into ``u_payload_buf/g_entry[4].word[74]/SI`` at -27.8 ps). The platform's sequential libraries make the clock gates' fall arc conditional on ``(ENA) + (!ENA * SE)``, and OpenSTA passes no clock through a gate whose SE is held at 1: in shift mode, where ``test_mode`` holds SE, the flow left every register behind a gate untimed (the two paths above read 'no paths'), and the mean register arrival that the port budgets count from moved.
      - Serious
      - Every stage and the own reports read run-time copies of the sequential libraries without that condition (``flow/seq_libs.py``, made by make into the build folder, never committed). With them, the flow's timing of record i's database gives the sign-off run's figures for both paths (-20.3 and -27.8 ps), and the shift-mode repair sees the gated registers.
-     - Timing of record i's database with both library sets; ``make lib-cases`` (three bad inputs refused); shift-mode hold in record j
+     - Timing of record i's database with both library sets; ``make lib-cases`` (three bad inputs refused); sign-off run of record j, where shift-mode hold at scan inputs fell from 154 endpoints to none and one crossing of 2.1 ps remains
    * - D16
      - 182 of 28,104 clock pins were over the 60 ps clock-pin slew limit at TT, all behind clock gates sized by register count alone: ``g_deskew[2]``'s payload gates (ICGx2, eight registers over 40 um, 129.5 ps), and ICGx1 clones with four registers 25 to 30 um apart. The routed slew behind each gate followed the registers plus a third of the half-perimeter in um.
      - Serious
      - After the tree is built, each gate grows to the size that its registers and wire ask (``flow/cts.tcl``). Sized so before the tree builder, the same gates gave a core tree 35 ps later at its latest sink, so the builder still sees the count-based sizes; all sizes have the same clock pin load.
-     - Tree stage record of record j; clocks check of record j
+     - Tree stage and clocks check of record j: 6 clock pins over 60 ps at TT, from 182, all behind the two gates of finding D20
    * - D17
      - The bridge read data reached ``br_rdata`` in 190 to 392 ps at SS for bits 0 to 28 and 110 to 139 ps for bits 29 to 31, a spread of 281.6 ps against 120. ``read_hold[0]`` had been moved beside ``br_rdata[0]``, but the buffer that placement had put on its output (``place15998``) stayed 70 um away beside the register's enable mux, and the capturing side's gate hung behind it.
      - Minor
      - Buffers on a launching register's output lose their place to the output net before the register moves; the repair that follows buffers the net from the new places. The placement of record j left no such buffer (the step found none), so the record shows whether another cause remains.
-     - Bus report of record j
-
+     - Bus report of record j: 31 of 32 read data bits at 111 to 140 ps at SS; the slow bits that remain are finding D19
    * - D18
      - In shift mode every framer output missed hold at FF (259 of 259, ``fr_rsp_data[3]`` at -94.4 ps in the sign-off run of record i). The shift budgets count hold from the mean ``scan_clk`` arrival at the registers, about 300 ps at SS, while the framer-port registers launch from the early branch at about 85 ps, and the delay that would meet hold breaks the functional budget of 306 ps from the ``core_clk`` pin.
      - Serious
      - Every framer output is held at 0 while ``scan_en`` is high (specification, sections 3.9 and 13.1). The gate is a NOR2 of the register's QN and ``scan_en`` in place of the inverter, so the functional path keeps its number of cells, and in shift the outputs are constant and carry no hold check. The testbench checks the outputs over eight cycles of ``scan_en`` at the end of ``reset_together`` and fails on the RTL without the gate.
      - ``reset_together`` on RTL with and without the gate; shift-mode output hold in the next sign-off run
+
+The third routed block (runs 2026-12-25-j) gave the findings below.
+
+.. list-table:: Findings of the third routed block
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D19
+     - After finding D17, 31 of 32 bridge read data bits took 111 to 140 ps at SS, but ``br_rdata[0]`` took 352.5 ps and the address and write data spread over 141.6 ps against 120. ``read_hold[0]`` drives 22.3 fF from its QN, because its scan neighbour stayed where the register stood before it moved, and reaches its output at 177 ps with 285 ps of slew. An ``AND3x1`` of ``reg_wdata[5]``'s select drives 12 fF of wire to the capture side (154 ps). The buses carry only their 640 ps bound, so repair never looks at them.
+     - Minor
+     - Open. The bridge buses are to carry a maximum delay that holds their spread to the limit (the fastest bit takes about 110 ps at SS), so that repair sizes the slow bits, and the scan reorder is to keep a moved register's neighbours beside it.
+     - Bus report of the next layout
+   * - D20
+     - The core tree missed its skew at SS by 4.0 ps (84.0 ps). Its two latest sinks are ``payload_slot[5]`` of ``g_deskew[2]``'s payload entries 0 and 1 at 343.2 and 336.0 ps, 9 to 17 ps behind every other register, and they have the worst clock slew of the block (146.4 ps at SS). Each payload gate drives eight registers on both sides of the deskew SRAM, 44 um apart in x, from the SRAM's east edge: the clone rule keeps up to eight registers within 48 um in one group.
+     - Serious
+     - Open. The clone rule is to split every group wider than 24 um, so that a gate never drives across a macro.
+     - Clock report of the next layout
+   * - D21
+     - The four-copy integration run failed its framer output budget at SS by 25.0 ps at every copy. The block itself meets the budget by 3.9 ps, the SS Liberty model is 14.3 ps slower than the block on ``fr_rsp_data`` (13.0 ps on the other framer outputs), and the top's own wires from the block pins add the rest.
+     - Serious
+     - Open. The block's margin on the framer outputs must cover the model's difference and the top's wire, or the model must follow the block more closely.
+     - Integration run of the next views

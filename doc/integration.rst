@@ -94,14 +94,14 @@ final database.
    ============================  =================  =================
    Clock                         SS                 FF
    ============================  =================  =================
-   ``core_clk``, mean            264.7 ps           193.4 ps
-   ``lane_clk0`` to ``3``, mean  275.7 to 297.0 ps  179.4 to 193.0 ps
-   ``hclk``, mean                287.5 ps           188.9 ps
-   ``scan_clk``, mean            266.6 ps           194.7 ps
-   Framer-port registers         76.1 to 81.7 ps    47.4 to 54.2 ps
+   ``core_clk``, mean            257.2 ps           186.3 ps
+   ``lane_clk0`` to ``3``, mean  275.3 to 294.6 ps  179.3 to 192.2 ps
+   ``hclk``, mean                292.2 ps           197.5 ps
+   ``scan_clk``, mean            259.4 ps           186.1 ps
+   Framer-port registers         77.0 to 83.7 ps    48.2 to 56.0 ps
    ============================  =================  =================
 
-The figures come from the routed block of runs 2026-12-25-i, which is not
+The figures come from the routed block of runs 2026-12-25-j, which is not
 signed off. Its core tree misses its skew target, so the chip's trees must
 be balanced to the figures of the signed-off block when it exists.
 
@@ -169,7 +169,7 @@ mode ``test_mode`` holds every synchronized reset released.
 
 The block has one supply, ``VDD`` and ``VSS``, with its pins on M9. Each pin
 is a set of straps 1.6 um wide that run the whole height of the block, on a
-21.6 um pitch. ``VDD`` has 12 straps from x 9.424 um and ``VSS`` 13 straps
+10.8 um pitch. ``VDD`` has 24 straps from x 9.424 um and ``VSS`` 25 straps
 from x 6.224 um. The chip's M9 straps must land on them, and the block's
 M8 and M9 mesh needs no other connection.
 
@@ -177,8 +177,10 @@ The block's static drop limit is 2% of the rail at SS (12.6 mV at 0.63 V),
 judged from its M9 pins, with each ``fakeram7_64x256`` drawing 7 mW and each
 ``fakeram_256x128`` 9 mW and the cells at the activity of the testbench's
 workload run. The drop of the chip's grid up to the pins adds to it, so the
-chip must hold the block pins within its own share of the chip's budget. The
-block's power and drop are not yet measured.
+chip must hold the block pins within its own share of the chip's budget. In
+the sign-off run of runs 2026-12-25-j the block drew 141.3 mW at SS on the
+workload run, 89.4 mW of it in the SRAMs, and its own drop was 1.36% on
+``VDD`` and 1.30% on ``VSS``, with ideal supplies at its M9 pins.
 
 7. Placement
 ============
@@ -267,8 +269,8 @@ on a missed budget, an interface without a timed path or an unconstrained
 endpoint other than a reset pin. ``make integration-faults`` shows it
 failing on overlapping copies and on a framer budget tightened to 900 ps.
 
-The run on the views of the routed block of runs 2026-12-24-h gave the
-results below. It has not been repeated on the views of record i.
+The run on the views of the routed block of runs 2026-12-25-j gave the
+results below.
 
 .. table:: Integration results
 
@@ -280,12 +282,15 @@ results below. It has not been repeated on the views of record i.
    Pins on track                   All 2,848 block pins
    Global routing                  No overflow, 1.6% of the M2 to M7 resource
    Pins reached                    5,696 of 5,696 (2,848 nets)
-   Budgets at SS and FF            Met at FF; framer outputs miss by 41.9 to 45.1 ps at SS
+   Budgets at SS and FF            Met at FF; framer outputs miss by 24.9 to 25.0 ps at SS
    ==============================  ==========================================
 
-At SS the framer outputs carry the block's own miss of 12.3 ps, the
-model's setup pessimism of about 15 ps and the top's wiring. The run stops
-at its first failing corner, so the FF step was run on its own.
+At SS the block itself meets the framer output budget by 3.9 ps, and the
+miss at the top is the model's setup pessimism of 14.3 ps and the top's
+wiring between the block pins and its ports. The run stops at its first
+failing corner, so the FF step was run on its own. On the views of runs
+2026-12-24-h, whose block missed the budget by 12.3 ps, the framer outputs
+missed by 41.9 to 45.1 ps at SS.
 
 11. Limits of the views
 =======================
@@ -311,10 +316,11 @@ following ways.
 ``make views`` compares the framer-port slack of each model in a
 one-instance wrapper with the block's own timing of the same corner and
 writes the difference to ``framer_ss.rpt`` and ``framer_ff.rpt``. On the
-routed block of runs 2026-12-25-i the models read 13.0 to 14.6 ps less
-setup slack and 18.8 to 29.0 ps more hold slack than the block at SS, and
-6.1 to 6.3 ps and 9.7 to 14.7 ps at FF, so a chip that closes hold on the models must keep
-that much margin at the framer port.
+routed block of runs 2026-12-25-j the models read up to 14.3 ps less
+setup slack and 18.9 to 29.1 ps more hold slack than the block at SS, and
+up to 6.2 ps less setup and 9.8 to 14.6 ps more hold slack at FF, so a chip
+that closes hold on the models must keep that much margin at the framer
+port.
 
 The abstract has no antenna data, because the kit has no antenna rules. It
 obstructs whole layers, so the chip cannot route over the block on any

@@ -1658,8 +1658,8 @@ VDD and VSS pair with the spacing between them.
    M5       Straps               0.120    0.072     5.4     0.300
    M6       Straps               0.288    0.096     5.4     0.513
    M7       Mesh                 0.544    0.544     10.8    2.0
-   M8       Mesh                 1.600    1.600     21.6    4.0
-   M9       Mesh and block pins  1.600    1.600     21.6    4.0
+   M8       Mesh                 1.600    1.600     10.8    4.0
+   M9       Mesh and block pins  1.600    1.600     10.8    4.0
    =======  ===================  =======  ========  ======  ======
 
 Vias join M1 to M2, M2 to M5 and each layer from M5 up to the next. The M6 to
@@ -1677,7 +1677,10 @@ connected.
 The static drop must stay within 2% of the rail at SS, 0.02 x 0.63 V = 12.6
 mV. Each ``fakeram7_64x256`` adds 7 mW (11.1 mA) and each ``fakeram_256x128`` 9
 mW (14.3 mA), 64 mW or 102 mA for the eight macros, about 11% more current
-than at TT. The drop has not yet been analysed.
+than at TT. With the grid above, the sign-off run of runs 2026-12-25-j read
+1.36% on VDD and 1.30% on VSS, with ideal supplies at the M9 pins. The M8 and
+M9 pitch was 21.6 um up to runs 2026-12-24-h, where VDD dropped 2.42% in the
+east strip.
 
 13. Timing budget
 =================

@@ -13,11 +13,11 @@
 # corner. The lane and AHB budgets count from that arrival, so their delays
 # are moved by it below. The hand-off copy of each corner carries its own
 # figures, and zero stands for ideal clocks.
-set insertion(lane_clk0) 193.0
-set insertion(lane_clk1) 179.8
-set insertion(lane_clk2) 179.4
-set insertion(lane_clk3) 192.8
-set insertion(hclk)      188.9
+set insertion(lane_clk0) 192.2
+set insertion(lane_clk1) 180.1
+set insertion(lane_clk2) 179.3
+set insertion(lane_clk3) 179.7
+set insertion(hclk)      197.5
 
 # ============================================================================
 # Clocks
