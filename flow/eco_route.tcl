@@ -33,14 +33,22 @@ puts "ECO route: $unrouted signal nets without wires"
 # ============================================================================
 
 # The layers come from set_routing_layers above, because detailed_route
-# refuses its own layer options (DRT-0509).
+# refuses its own layer options (DRT-0509). Its Tcl error carries only the
+# message number, so the router's output is kept to name the failing pin.
 proc route {} {
   global build_dir
-  detailed_route \
-    -output_drc $build_dir/reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -or_seed 1 \
-    -verbose 1
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $build_dir/reports/eco_drc.rpt \
+      -droute_end_iter 64 \
+      -or_seed 1 \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    error "$message\n$output"
+  }
 }
 
 # The router can stop on a pin without access point (DRT-1231) on a net
@@ -53,7 +61,7 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $message -> name]} {
-    utl::error FLW 84 "detailed_route: $message"
+    utl::error FLW 84 "detailed_route: [lindex [split $message \n] 0]"
   }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
