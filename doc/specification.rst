@@ -1530,10 +1530,13 @@ storage entry, whose bits follow the data path across the block, so the
 registers of one gate are spread (a write queue entry over 165 x 118 um in
 runs/ record 2026-12-24-c). Before the tree is built, each gate is split by
 placement into clones with the same CLK, ENA and SE nets, one at the centre
-of each group of at most 24 registers within 24 um. A clone is an
-``ICGx3`` for eight registers or fewer and an ``ICGx4`` otherwise, and it
-drives its registers directly, so a gated register is clocked one gate
-delay after a leaf buffer. The 464 gates of the netlist become about 1,900
+of each group of at most 24 registers within 24 um, or at most four
+registers within 48 um. The tree builder sees each clone sized by its
+register count (``ICGx1`` up to four, ``ICGx2`` up to ten, ``ICGx3`` up to
+18, ``ICGx4`` above). Once the tree is built, each clone grows to the size
+that its registers and the extent of their placement ask, so that its clock
+pins stay under 60 ps of slew at TT. A clone drives its registers directly,
+so a gated register is clocked one gate delay after a leaf buffer. The 464 gates of the netlist become about 1,900
 gates, every one of them open in shift mode.
 
 The leaves left by the builder spread over about 80 ps at SS, early near
@@ -1595,6 +1598,8 @@ the specification's 350 ps and 80 ps. The framer-port branch is planned at
 After the power grid, every ``DFFHQN`` flop is replaced by the ``SDFHx1`` of its
 own threshold flavour, with its instance name kept and its SE pin on
 ``scan_en``. Both cells have only a QN output, so the function is unchanged.
+The 259 framer output registers get ``SDFHx4`` instead, whose clock to QN
+is about 25 ps shorter at their load (section 13.1).
 The ten ``reset_sync`` flops (two in ``u_core_reset`` and two per lane) have
 asynchronous resets and no scan twin, so they stay out of the chains.
 
@@ -1744,7 +1749,11 @@ derate), the ``SDFHx1`` clock to QN of about 102 ps and the port buffer
 beside the pin of about 47 ps take 296 ps, which leaves 10 ps, and a 180 ps
 branch would miss by 32 ps. Each output therefore stands in one row beside
 its pin: port buffer, then the shift gate that takes the place of the
-inverter after the QN-only register, then the register.
+inverter after the QN-only register, then the register. The routed block
+of runs 2026-12-25-j met this budget by 3.9 ps at SS, but the chip reads the
+block through a timing model that is about 14 ps slower on these outputs,
+so the output registers are ``SDFHx4``, which reach QN about 25 ps sooner
+than ``SDFHx1`` at a load of 5 to 12 fF.
 
 The macro read of cycle 3 (section 3.9) launches at an SRAM clock pin, which
 is clocked with the core registers, and is captured by a response data

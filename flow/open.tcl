@@ -33,6 +33,18 @@ if {[regexp {\[WARNING STA-\d+\][^\n]* not found} $sdc_messages unmatched]} {
   utl::error FLW 20 "constraints name an object that does not exist: $unmatched"
 }
 
+# Bridge buses, flow bound
+# The bus report holds each bridge bus to 120 ps of bit spread, and the
+# fastest bits take about 110 ps (read data) and 190 ps (address and write
+# data) at SS. Only the flow times these bounds, so that repair sizes a slow
+# bit, which the 640 ps bound of the constraints never shows it.
+if {$sdc_file eq $::env(SDC_FUNC)} {
+  set_max_delay 220 -ignore_clock_latency -from [get_cells {u_reg_bridge/read_hold*}] \
+    -to [get_pins {u_reg_bridge/br_rdata*/D}]
+  set_max_delay 290 -ignore_clock_latency -from [get_cells {u_reg_bridge/hold_*}] \
+    -to [get_pins {u_reg_bridge/access_write*/D u_reg_bridge/reg_addr*/D u_reg_bridge/reg_wdata*/D}]
+}
+
 source $::env(SET_RC_TCL)
 
 # Supplies of every cell, also of those that later stages add

@@ -17,15 +17,26 @@ set block [ord::get_db_block]
 # SDFHx1 has only QN as well, so the function is unchanged. The
 # asynchronous reset_sync stages (DFFASRHQN) have no scan twin and stay.
 # The instance keeps its name, so the constraints still find it.
+#
+# The framer output registers get SDFHx4, which drives the scan neighbour
+# and the shift gate about 25 ps faster than SDFHx1. Their outputs are
+# timed against the core_clk pin, and the chip reads them through a timing
+# model that is about 14 ps slower than the block.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
+set strong  0
 
 foreach inst [$block getInsts] {
   set old [$inst getMaster]
   if {![regexp {^DFFHQNx[0-9]_ASAP7_75t_(\w+)$} [$old getName] -> flavour]} {
     continue
   }
-  set new [$db findMaster SDFHx1_ASAP7_75t_$flavour]
+  set size 1
+  if {[regexp {^u_framer_port/(rsp_|ready)} [$inst getName]]} {
+    set size 4
+    incr strong
+  }
+  set new [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
 
   set name [$inst getName]
   set nets {}
@@ -43,7 +54,7 @@ foreach inst [$block getInsts] {
   [$inst findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "scan flops: $swapped"
+puts "scan flops: $swapped, $strong of them SDFHx4"
 
 # ============================================================================
 # Taps

@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 set port_of {}
 set units   {}
 foreach inst [$block getInsts] {
-  if {![string match SDFHx1_* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set members [list $inst]
