@@ -1530,8 +1530,8 @@ storage entry, whose bits follow the data path across the block, so the
 registers of one gate are spread (a write queue entry over 165 x 118 um in
 runs/ record 2026-12-24-c). Before the tree is built, each gate is split by
 placement into clones with the same CLK, ENA and SE nets, one at the centre
-of each group of at most 24 registers within 24 um, or at most four
-registers within 48 um. The tree builder sees each clone sized by its
+of each group of at most 24 registers within 24 um, so that a register on
+the far side of a macro gets a clone of its own. The tree builder sees each clone sized by its
 register count (``ICGx1`` up to four, ``ICGx2`` up to ten, ``ICGx3`` up to
 18, ``ICGx4`` above). Once the tree is built, each clone grows to the size
 that its registers and the extent of their placement ask, so that its clock

@@ -79,11 +79,12 @@ puts "kept off the tree: [llength $framer_sinks] framer-port registers, [llength
 # One clock gate serves a whole storage entry, whose bits follow the data
 # path across the block (a write queue entry spans 165 x 118 um). Each gate
 # is split by placement into clones with the same enable and test enable,
-# one at the centre of each group of at most 24 registers within 24 um (or
-# 4 within 48 um, which keeps stray registers out of groups of their own),
-# so a gated branch is one gate and one short net, like a leaf of the tree.
-# Eight registers within 48 um made a gate drive across a deskew SRAM
-# (44 um, 132 ps of clock slew at TT and the latest core sinks).
+# one at the centre of each group of at most 24 registers within 24 um, so
+# a gated branch is one gate and one short net, like a leaf of the tree.
+# Wider groups of a few registers made a gate drive across a deskew SRAM
+# (eight registers over 44 um, 132 ps of clock slew at TT and the latest
+# core sinks; four over 39 um with the limit at four), so a stray register
+# gets a clone of its own.
 set cluster_size   24
 set cluster_extent [expr {24 * $dbu}]
 
@@ -97,8 +98,7 @@ proc split_sinks {sinks} {
   set height [extent $sinks 2]
   set span [expr {max($width, $height)}]
   if {[llength $sinks] == 1
-      || ([llength $sinks] <= $::cluster_size && $span <= $::cluster_extent)
-      || ([llength $sinks] <= 4 && $span <= 2 * $::cluster_extent)} {
+      || ([llength $sinks] <= $::cluster_size && $span <= $::cluster_extent)} {
     return [list $sinks]
   }
   set index  [expr {$width >= $height ? 1 : 2}]
