@@ -341,15 +341,15 @@ The third routed block (runs 2026-12-25-j) gave the findings below.
    * - D19
      - After finding D17, 31 of 32 bridge read data bits took 111 to 140 ps at SS, but ``br_rdata[0]`` took 352.5 ps and the address and write data spread over 141.6 ps against 120. ``read_hold[0]`` drives 22.3 fF from its QN, because its scan neighbour stayed where the register stood before it moved, and reaches its output at 177 ps with 285 ps of slew. An ``AND3x1`` of ``reg_wdata[5]``'s select drives 12 fF of wire to the capture side (154 ps). The buses carry only their 640 ps bound, so repair never looks at them.
      - Minor
-     - Open. The bridge buses are to carry a maximum delay that holds their spread to the limit (the fastest bit takes about 110 ps at SS), so that repair sizes the slow bits, and the scan reorder is to keep a moved register's neighbours beside it.
+     - The flow alone times the bridge buses at 220 ps (read data) and 290 ps (address and write data), from their fastest bits of about 110 and 190 ps plus the spread limit less setup, so that repair sizes the slow bits; sign-off keeps the 640 ps bound of the constraints (``flow/open.tcl``). In a trial from synthesis, ``br_rdata[0]`` arrived at 135.7 ps after func repair.
      - Bus report of the next layout
    * - D20
      - The core tree missed its skew at SS by 4.0 ps (84.0 ps). Its two latest sinks are ``payload_slot[5]`` of ``g_deskew[2]``'s payload entries 0 and 1 at 343.2 and 336.0 ps, 9 to 17 ps behind every other register, and they have the worst clock slew of the block (146.4 ps at SS). Each payload gate drives eight registers on both sides of the deskew SRAM, 44 um apart in x, from the SRAM's east edge: the clone rule keeps up to eight registers within 48 um in one group.
      - Serious
-     - Open. The clone rule is to split every group wider than 24 um, so that a gate never drives across a macro.
-     - Clock report of the next layout
+     - Every clone group spans 24 um or less, so that a register on the far side of a macro gets a clone of its own (``flow/cts.tcl``). A first limit of four registers within 48 um still left four registers across the SRAM (39 um). With the final rule, on a trial placement, each payload gate drove registers on one side only (3.4 um at most), and the tree stage estimated the core tree at 288.8 / 359.7 ps, 70.9 ps of skew at SS; that placement's leaf window came out 15 ps later than record j's.
+     - Clock report and clocks check of the next layout
    * - D21
      - The four-copy integration run failed its framer output budget at SS by 25.0 ps at every copy. The block itself meets the budget by 3.9 ps, the SS Liberty model is 14.3 ps slower than the block on ``fr_rsp_data`` (13.0 ps on the other framer outputs), and the top's own wires from the block pins add the rest.
      - Serious
-     - Open. The block's margin on the framer outputs must cover the model's difference and the top's wire, or the model must follow the block more closely.
+     - The 259 framer output registers are ``SDFHx4``, which reaches QN about 25 ps sooner than ``SDFHx1`` at their load (``flow/scan_replace.tcl``), so the block keeps the margin that the model and the top's wires take. Scan stitching takes every SDFH size.
      - Integration run of the next views

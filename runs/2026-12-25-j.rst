@@ -362,3 +362,102 @@ worse core tree on it: its latest leaves are gate clones of
 global route (-35.4 ps at ``u_rate_adapt/g_select[0].g_copy[2].copy``)
 follows from that tree and not from the gate. The tree's dependence on the
 placement of the accumulator rows is a tree-stage item for the next layout.
+
+7. Timing ECO
+=============
+
+The ECO stage ran on ``6_final`` with the scripts of this record, its two
+repair sessions and its routing session started by hand with the commands
+of ``mk/final.mk``, since make was then serving the sign-off run's
+neighbours. The list session found 28 setup endpoints in func mode and
+260 hold endpoints in shift mode, 259 of them framer outputs, which it
+leaves (section 6). The repair session resized nine cells, swapped pins
+on four and split one load, which took setup from -20.4 to +1.1 ps with
+the OpenRCX SPEF. It also buffered 53 slew nets with 42 buffers, mended
+the one shift-mode hold miss with one delay cell, and left 152 nets to be
+routed again.
+
+.. code-block:: text
+
+   func setup: 28 violating endpoints
+   func hold: 0 violating endpoints
+   [INFO RSZ-0038] Inserted 42 buffers in 53 nets.
+   [INFO RSZ-0051] Resized 9 instances: 3 up, 0 up match, 0 down, 6 VT
+   ECO cells: 44 added, 18 resized, 575454 removed, 62 moved or new
+   ECO nets: 152 to reroute
+   worst slack max 1.1
+   worst slack min 7.3
+
+The routing session at 4 threads held 5.4 GB through pin access and rose
+to 42 GB in the router's first pass (44.2 GB at its peak), so finding D14
+is a matter of running it alone: it fits the machine when no other large
+job runs beside it. The first pass covered the whole block again, at
+about 2.4 minutes for each tenth. At 80% the router logged a pin without
+access point, ``u_gearbox/g_residue[1].residue[132]/SE``, beside a moved
+cell, and it stopped with DRT-1231 after the 90% mark, 39 min into the
+session. The stage's retry, which takes the wires off that cell's nets and
+routes again, did not start: the router's Tcl error carries only the
+message number, and the retry looked for the pin in it. The stage now
+keeps the router's output and finds the pin there.
+
+.. code-block:: text
+
+       Completing 80% with 1261 violations.
+       elapsed time = 00:20:44, memory = 42249.95 (MB).
+   [ERROR DRT-1231] Pin u_gearbox/g_residue\[1\].residue\[132\]$_DFF_P_/SE does not have access point
+       Completing 90% with 1261 violations.
+   [ERROR FLW-0084] detailed_route: DRT-1231
+
+8. Trial of the next flow, to shift repair
+==========================================
+
+Findings D19 to D21 of this block were answered in the flow (commit
+``097d9c0``): SDFHx4 for the framer output registers, clone groups of at
+most four registers within 48 um (tightened below), and a flow-only bound
+on the bridge buses. The flow ran from synthesis on the RTL with the shift gate of
+section 6, at the settings of this record, through the shift-mode repair,
+and was then stopped so that the ECO's routing pass and a CI run from a
+clean clone had the machine.
+
+.. table:: Trial of the next flow against this run, SS, estimates
+
+   ========================================  ===================  ===================
+   Figure                                    This run             Trial
+   ========================================  ===================  ===================
+   Clock gates, clones added                 464, 1,245           464, 1,300
+   Leaf window (ps)                          288.4 to 338.4       301.5 to 351.5
+   Delay buffers at early leaves             813 at 802           1,190 at 1,053
+   Core tree at the tree stage (ps)          279.2 / 344.3, 65.2  289.8 / 357.7, 67.9
+   Framer-port registers (ps)                79.5 to 83.8         82.3 to 87.6
+   Hold buffers at endpoints, func           13,688 at 10,649     14,427 at 10,673
+   Setup after func repair (ps)              0.0                  -22.9
+   ``br_rdata[0]`` after func repair (ps)    not reported         135.7
+   ========================================  ===================  ===================
+
+The two ``g_deskew[2]`` payload gates of finding D20 were split into six
+groups each. The core tree's skew estimate stayed within its plan, but this placement put the leaf window 13 ps later than this run's,
+and its latest leaves are free-register leaves in the west half again
+(``clkbuf_leaf_84_core_clk_regs`` at 354.5 ps), so the insertion estimate
+is over the 350 ps limit. With the flow bound, repair brought
+``br_rdata[0]`` to 135.7 ps (352.5 ps routed in this run). Setup after the
+func repair stage was -22.9 ps at ``u_rate_adapt/residue_bits[23]``, the
+class that missed at sign-off in this run.
+
+In this trial the scan stitching still took SDFHx1 only, so the 259 SDFHx4
+registers stayed off the chains and their QN carried no scan neighbour.
+Its framer output figures are therefore not given. The floorplan check
+failed on exactly that (259 scan flops on no chain). With stitching taking
+every SDFH size, ``4_stitch`` and ``5_dpl`` were run again on the trial's
+placement: the floorplan check passed, and the scan shift simulation
+passed through all 40 chains (792 cycles).
+
+The two payload gates of finding D20 still drove four registers each
+across the deskew SRAM (39 um) in this trial, so the clone rule was
+tightened to groups of 24 um or less (commit ``7ea10be``). The tree stage
+was run again with it on the placement made with the stitching fix:
+1,369 clones (1,300 in the trial), each payload gate's groups on one side
+of the SRAM and 3.4 um wide at most, and the core tree at 288.8 / 359.7 ps,
+70.9 ps of skew at SS. The latest leaves are west free-register leaves
+(``clkbuf_leaf_84_core_clk_regs`` at 356.5 ps) in both runs of this
+placement, as in this run's tree, so the next tree-stage work is the
+trunk to the west half, whose leaves set the insertion.
