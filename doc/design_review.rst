@@ -290,8 +290,8 @@ gave the findings below.
    * - D14
      - The ECO stage's detailed route works over the whole block although it rerouted 260 nets. In record i its first pass held 46.7 GB at 30%, against 30.8 GB at the same point of the full route, and it logged a pin without an access point on a net that the ECO had not touched. It was stopped with under 1 GB of memory left, so the repairs that the stage had made (83 slew nets, 12 cells swapped for setup, 26 hold buffers) never reached a routed database.
      - Serious
-     - Open. The routing now runs in a session of its own without parasitics or timing (``flow/eco_route.tcl``), at 4 threads. Tried on record i's ``6_final``, that session held 43 GB while it read the routed block's guides (1,000,000 of them), before its first pass, so the import of the whole routed block, not the threads or the timing data, fills the memory. Until the changed nets can be routed without that import, the global route stage takes the last misses with margins (15 ps of setup, 10% of slew).
-     - ECO stage of record i; ECO trial on record i's database (record j, section 4)
+     - Open. The routing now runs in a session of its own without parasitics or timing (``flow/eco_route.tcl``), at 4 threads. Tried on record i's ``6_final``, that session held 43 GB while it read the routed block's guides (1,000,000 of them), before its first pass, so the import of the whole routed block, not the threads or the timing data, fills the memory. Until the changed nets can be routed without that import, the global route stage takes the last misses with margins (15 ps of setup, 10% of slew). Run alone on record j's block, the session peaked at 44.2 GB and fits the machine; it then stopped on a pin without access point (DRT-1231), whose name the retry could not read from the router's Tcl error. The router's output is now kept for the retry, which then read the pin and began a second pass.
+     - ECO stage of records i and j (record j, section 7)
 
 The second routed block (runs/ record 2026-12-25-i) was read through its
 whole sign-off run and its own reports, and gave the findings below. The

@@ -392,10 +392,10 @@ The routing session at 4 threads held 5.4 GB through pin access and rose
 to 42 GB in the router's first pass (44.2 GB at its peak), so finding D14
 is a matter of running it alone: it fits the machine when no other large
 job runs beside it. The first pass covered the whole block again, at
-about 2.4 minutes for each tenth. At 80% the router logged a pin without
-access point, ``u_gearbox/g_residue[1].residue[132]/SE``, beside a moved
-cell, and it stopped with DRT-1231 after the 90% mark, 39 min into the
-session. The stage's retry, which takes the wires off that cell's nets and
+about 2.5 minutes for each tenth. At 80% the router logged a pin without
+access point, ``u_gearbox/g_residue[1].residue[132]/SE``, and it stopped
+with DRT-1231 after the 90% mark, 39 min into the session. Whether an ECO
+cell stands beside that flop has not been read. The stage's retry, which takes the wires off that cell's nets and
 routes again, did not start: the router's Tcl error carries only the
 message number, and the retry looked for the pin in it. The stage now
 keeps the router's output and finds the pin there.
@@ -407,6 +407,20 @@ keeps the router's output and finds the pin there.
    [ERROR DRT-1231] Pin u_gearbox/g_residue\[1\].residue\[132\]$_DFF_P_/SE does not have access point
        Completing 90% with 1261 violations.
    [ERROR FLW-0084] detailed_route: DRT-1231
+
+With the fix (commit ``9506372``), the routing session ran again on the same
+``6_eco_placed.odb``. The router stopped at the same pin at the same point
+of its first pass, and the retry now read the pin, took the wires off that
+flop's nets and began a second routing pass:
+
+.. code-block:: text
+
+   ECO route: attempt 1 stopped at u_gearbox/g_residue\[1\].residue\[132\]$_DFF_P_, its nets lose their wires
+
+The second pass was still in pin access when this record was written, and
+it was stopped so that the work could land, so ``6_eco`` was not written.
+Whether taking the wires off clears that pin, or the ECO has to keep its
+cells away from it, is the first measurement of the next ECO run.
 
 8. Trial of the next flow, to shift repair
 ==========================================
