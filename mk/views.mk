@@ -80,7 +80,8 @@ $(HANDOFF)/framer_%.rpt: $(HANDOFF)/kavehlo_sar_%.lib $(HANDOFF)/kavehlo_sar_fun
 # ============================================================================
 
 # Four copies from the abstract and the models alone, placed, routed
-# globally and timed against the hand-off constraints at each corner.
+# globally and timed against the hand-off constraints at each corner. Both
+# corners run when one fails, and the target fails when either did.
 INTEGRATION_VIEWS ?= handoff
 INTEGRATION_OUT   ?= $(BUILD)/integration
 
@@ -91,8 +92,12 @@ integration:
 	@mkdir -p $(INTEGRATION_OUT)
 	tclsh flow/views/wrapper.tcl $(INTEGRATION_VIEWS)/kavehlo_sar.lef 4 $(INTEGRATION_OUT)/top.v
 	$(INTEGRATION_RUN) -log $(INTEGRATION_OUT)/floorplan.log tests/integration/floorplan.tcl
-	INTEGRATION_CORNER=ss $(INTEGRATION_RUN) -log $(INTEGRATION_OUT)/timing_ss.log tests/integration/timing.tcl
-	INTEGRATION_CORNER=ff $(INTEGRATION_RUN) -log $(INTEGRATION_OUT)/timing_ff.log tests/integration/timing.tcl
+	@status=0; \
+	for corner in ss ff; do \
+	  INTEGRATION_CORNER=$$corner $(INTEGRATION_RUN) -log $(INTEGRATION_OUT)/timing_$$corner.log \
+	    tests/integration/timing.tcl || { echo "integration: timing at $$corner failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # The run must reject copies inside each other's halo and a missed budget.
 integration-faults:
