@@ -353,3 +353,8 @@ The third routed block (runs 2026-12-25-j) gave the findings below.
      - Serious
      - The 259 framer output registers are ``SDFHx4``, which reaches QN about 25 ps sooner than ``SDFHx1`` at their load (``flow/scan_replace.tcl``), so the block keeps the margin that the model and the top's wires take. Scan stitching takes every SDFH size.
      - Integration run of the next views
+   * - D22
+     - Setup at SS missed by 20.4 ps at 28 endpoints in the sign-off run of record j, and by 39.1 ps at global route in record k, from ``g_client[c].u_client_acc/read_row`` to ``u_rate_adapt/residue_bits``, ``hold_off``, ``acc_pop`` and ``last_pick``. The path reads the 66-bit head through the row and bank selects (310 ps, behind a BUFx24 with 58 loads), decodes the insertion point from it with a chain of four OR4 gates (220 ps), and only then decides the pick (290 ps).
+     - Serious
+     - Each accumulator entry keeps an insertion flag, decoded from the input block as it is written, and the flags are read through the same selects as the head, so the picker takes ``pop_three`` from four flag bits (128 registers in all). An assertion compares every flag of a written head block with the decode of that block in every bench run, and it stopped the bench on a copy with one bank's flag forced wrong.
+     - Bench, mutants and four-state runs on the changed RTL; timing of the next layout

@@ -243,6 +243,13 @@ above its high threshold, the first idle or ordered-set block of each column
 is deleted, at most one a cycle. A block that finds the accumulator full is
 discarded and counted in ``CLIENT_OVERFLOW``. Only that client loses blocks.
 
+Each entry holds an insertion flag beside its block, set when the block is a
+place where the picker may insert an idle (section 3.6). The flag is decoded
+as the block is written and is read through the same row and bank selects as
+the block, so the four head blocks leave the accumulator with their flags
+(``head_insert``). An assertion compares each flag of a written head block
+with the decode of that block in every run.
+
 A pick that inserts pops three blocks in place of four (section 3.6). The
 picker allows insertion only after a level below ``INSERT_LIMIT`` in the
 cycle before, and the level rises by four blocks a cycle at most, so a pop
@@ -268,9 +275,11 @@ empty, in which the gearbox writes the second word.
 
 While a client's payload fill is below its low threshold, one idle block is
 inserted in a pick whose blocks 0 to 2 hold an idle, terminate or
-ordered-set block. The idle is placed right after the first such block,
-only three blocks are taken from the accumulator, and the insertion is
-counted in ``CLIENT_INSERTED``. Insertion after an ordered set keeps the fill
+ordered-set block. The picker reads this from the insertion flags of the
+head blocks (section 3.5), so no block is decoded on the way to the pick.
+The idle is placed right after the first such block, only three blocks are
+taken from the accumulator, and the insertion is counted in
+``CLIENT_INSERTED``. Insertion after an ordered set keeps the fill
 of a client whose stream holds only ordered sets, such as a lasting fault.
 
 Insertion is held off while the client's accumulator holds 12 blocks or

@@ -15,6 +15,7 @@ module client_acc
   input  logic                   pop_three,
   output logic [5:0]             level,
   output logic [LANES-1:0][65:0] head,
+  output logic [LANES-1:0]       head_insert,
   output logic [2:0]             overflow,
   output logic                   deleted
 );
@@ -65,7 +66,7 @@ module client_acc
   // it does only after a level below INSERT_LIMIT in the cycle before. The
   // level rises by four blocks a cycle at most, so a pop of three meets a
   // level of INSERT_LIMIT + 3 or less and always leaves room for the four
-  // blocks of its cycle. pop_three, which the picker decodes late from the
+  // blocks of its cycle. pop_three, which the picker decides late from the
   // head, therefore stays out of the room arithmetic and the write enables;
   // an assertion at the end of this module checks the premise.
   logic [5:0] room;
@@ -105,6 +106,15 @@ module client_acc
   logic [LANES-1:0][ROWS-1:0]  row_write;
   logic [LANES-1:0][LANES-1:0] source;
   logic [LANES-1:0][65:0]      bank_data;
+  logic [LANES-1:0]            in_insert;
+  logic [LANES-1:0]            bank_insert;
+
+  // Insertion point of each input block
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      in_insert[i] = insert_point(in_block[i]);
+    end
+  end
 
   // Bank b takes kept block (b - write_bank) mod 4
   always_comb begin
@@ -119,6 +129,7 @@ module client_acc
       for (int i = 0; i < LANES; i++) begin
         bank_data[b] = bank_data[b] | ({66{source[b][i]}} & in_block[i]);
       end
+      bank_insert[b] = (source[b] & in_insert) != '0;
     end
   end
 
@@ -127,12 +138,14 @@ module client_acc
   // --------------------------------------------------------------------------
 
   logic [LANES-1:0][ROWS-1:0][65:0] entry;
+  logic [LANES-1:0][ROWS-1:0]       entry_insert;
 
   for (genvar b = 0; b < LANES; b++) begin : g_bank
     for (genvar r = 0; r < ROWS; r++) begin : g_row
 
       logic        entry_clk;
       logic [65:0] stored;
+      logic        stored_insert;
 
       clock_gate u_gate (
         .clk     (clk),
@@ -142,10 +155,12 @@ module client_acc
       );
 
       always_ff @(posedge entry_clk) begin
-        stored <= bank_data[b];
+        stored        <= bank_data[b];
+        stored_insert <= bank_insert[b];
       end
 
-      assign entry[b][r] = stored;
+      assign entry[b][r]        = stored;
+      assign entry_insert[b][r] = stored_insert;
 
     end
   end
@@ -154,23 +169,28 @@ module client_acc
   // Head read
   // --------------------------------------------------------------------------
 
-  // One-hot read selects keep the head path to two AND-OR stages, because
-  // the picker decodes the head again before it can pop with pop_three.
+  // One-hot read selects keep the head path to two AND-OR stages. The
+  // insertion flags take the same selects, because the picker decides
+  // pop_three from them in the cycle of the read.
   logic [LANES-1:0]           read_bank;
   logic [LANES-1:0][ROWS-1:0] read_row;
   logic [LANES-1:0][65:0]     bank_out;
+  logic [LANES-1:0]           bank_out_insert;
 
   always_comb begin
     for (int b = 0; b < LANES; b++) begin
-      bank_out[b] = '0;
+      bank_out[b]        = '0;
+      bank_out_insert[b] = (read_row[b] & entry_insert[b]) != '0;
       for (int r = 0; r < ROWS; r++) begin
         bank_out[b] = bank_out[b] | ({66{read_row[b][r]}} & entry[b][r]);
       end
     end
     for (int j = 0; j < LANES; j++) begin
-      head[j] = '0;
+      head[j]        = '0;
+      head_insert[j] = 1'b0;
       for (int b = 0; b < LANES; b++) begin
-        head[j] = head[j] | ({66{read_bank[b]}} & bank_out[(b + j) % LANES]);
+        head[j]        = head[j] | ({66{read_bank[b]}} & bank_out[(b + j) % LANES]);
+        head_insert[j] = head_insert[j] | (read_bank[b] && bank_out_insert[(b + j) % LANES]);
       end
     end
   end
@@ -214,10 +234,10 @@ module client_acc
   end
 
   // --------------------------------------------------------------------------
-  // Premise of the room arithmetic
+  // Premise of the room arithmetic, stored insertion flags
   // --------------------------------------------------------------------------
 
-  // The check waits until reset has been applied, as in the payload buffer.
+  // The checks wait until reset has been applied, as in the payload buffer.
   logic [7:0] reset_mark;
 
   always_ff @(posedge clk) begin
@@ -229,6 +249,18 @@ module client_acc
   always_ff @(posedge clk) begin
     if (rst_n && reset_mark == 8'hA5) begin
       assert (!(pop && pop_three) || level <= 6'(INSERT_LIMIT + 3));
+    end
+  end
+
+  // Only written entries hold defined blocks, so the flags are compared
+  // with the decode below the level alone.
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_mark == 8'hA5) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (6'(j) < level) begin
+          assert (head_insert[j] == insert_point(head[j]));
+        end
+      end
     end
   end
 

@@ -263,6 +263,7 @@ module kavehlo_sar
 
   logic [NUM_CLIENTS-1:0][5:0]          acc_level;
   logic [NUM_CLIENTS-1:0][3:0][65:0]    acc_head;
+  logic [NUM_CLIENTS-1:0][3:0]          acc_head_insert;
   logic [NUM_CLIENTS-1:0]               acc_pop;
   logic [NUM_CLIENTS-1:0]               acc_pop_three;
   logic [NUM_CLIENTS-1:0]               acc_delete;
@@ -282,6 +283,7 @@ module kavehlo_sar
       .pop_three        (acc_pop_three[client]),
       .level            (acc_level[client]),
       .head             (acc_head[client]),
+      .head_insert      (acc_head_insert[client]),
       .overflow         (acc_overflow[client]),
       .deleted          (acc_deleted[client])
     );
@@ -305,6 +307,7 @@ module kavehlo_sar
     .rst_n              (core_reset_n),
     .acc_level          (acc_level),
     .acc_head           (acc_head),
+    .acc_head_insert    (acc_head_insert),
     .fill_low           (fill_low),
     .fill_high          (fill_high),
     .room               (room),

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// kavehlo_sar_pkg.sv : block sizes and 66b block codes
+// kavehlo_sar_pkg.sv : block sizes, 66b block codes and decodes
 // ----------------------------------------------------------------------------
 
 package kavehlo_sar_pkg;
@@ -44,5 +44,24 @@ package kavehlo_sar_pkg;
   localparam logic [3:0] OCODE_FLEXE    = 4'h5;
 
   localparam logic [65:0] IDLE_BLOCK = {SH_CONTROL, 56'h0, TYPE_IDLE};
+
+  // Idle, terminate or ordered set other than the overhead marker
+  function automatic logic insert_point(input logic [65:0] block);
+    logic control;
+    control = block[65:64] == SH_CONTROL;
+    case (block[7:0])
+      TYPE_IDLE:    insert_point = control && block[63:8] == '0;
+      TYPE_ORDERED: insert_point = control && block[35:32] != OCODE_FLEXE;
+      TYPE_TERM0,
+      TYPE_TERM1,
+      TYPE_TERM2,
+      TYPE_TERM3,
+      TYPE_TERM4,
+      TYPE_TERM5,
+      TYPE_TERM6,
+      TYPE_TERM7:   insert_point = control;
+      default:      insert_point = 1'b0;
+    endcase
+  endfunction
 
 endpackage

@@ -11,6 +11,7 @@ module rate_adapt
   input  logic                              rst_n,
   input  logic [NUM_CLIENTS-1:0][5:0]       acc_level,
   input  logic [NUM_CLIENTS-1:0][3:0][65:0] acc_head,
+  input  logic [NUM_CLIENTS-1:0][3:0]       acc_head_insert,
   input  logic [NUM_CLIENTS-1:0]            fill_low,
   input  logic [NUM_CLIENTS-1:0]            fill_high,
   input  logic [NUM_CLIENTS-1:0]            room,
@@ -23,25 +24,6 @@ module rate_adapt
   output logic [2:0]                        pick_client,
   output logic [3:0][65:0]                  pick_block
 );
-
-  // Idle, terminate or ordered set other than the overhead marker
-  function automatic logic insert_point(input logic [65:0] block);
-    logic control;
-    control = block[65:64] == SH_CONTROL;
-    case (block[7:0])
-      TYPE_IDLE:    insert_point = control && block[63:8] == '0;
-      TYPE_ORDERED: insert_point = control && block[35:32] != OCODE_FLEXE;
-      TYPE_TERM0,
-      TYPE_TERM1,
-      TYPE_TERM2,
-      TYPE_TERM3,
-      TYPE_TERM4,
-      TYPE_TERM5,
-      TYPE_TERM6,
-      TYPE_TERM7:   insert_point = control;
-      default:      insert_point = 1'b0;
-    endcase
-  endfunction
 
   // --------------------------------------------------------------------------
   // Fill flags
@@ -68,14 +50,17 @@ module rate_adapt
   // Insertion point per client
   // --------------------------------------------------------------------------
 
+  // The accumulators decode insert_point as each block is written and keep
+  // the flag beside it, so no 66-bit compare stands between the head read
+  // and the pick.
   logic [NUM_CLIENTS-1:0][2:0] insert_after;
   logic [NUM_CLIENTS-1:0]      insert_any;
 
   always_comb begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
-      insert_after[c][0] = insert_point(acc_head[c][0]);
-      insert_after[c][1] = insert_point(acc_head[c][1]) && !insert_after[c][0];
-      insert_after[c][2] = insert_point(acc_head[c][2]) && !insert_after[c][0] && !insert_point(acc_head[c][1]);
+      insert_after[c][0] = acc_head_insert[c][0];
+      insert_after[c][1] = acc_head_insert[c][1] && !insert_after[c][0];
+      insert_after[c][2] = acc_head_insert[c][2] && !insert_after[c][0] && !acc_head_insert[c][1];
       insert_any[c]      = insert_enable[c] && insert_after[c] != 3'b000;
     end
   end
