@@ -178,7 +178,24 @@ proc insert_delay {name} {
     -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
 }
 
-# Ports have no name with a slash and get no delay cell here.
+# A scan output carries no func path (false path in the func constraints)
+# and 5 ns of shift setup room, so its delay cells go on the port's net
+# without a setup check. The port's own output buffer drives that net
+# alone, and the cell stands beside it.
+proc insert_port_delay {name} {
+  global delay_cell inserted
+  set net    [get_nets -of_objects [get_ports $name]]
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  set inst   [sta::sta_to_db_inst [$driver instance]]
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDefUnits]
+  incr inserted
+  insert_buffer -buffer_cell $delay_cell -net $net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+}
+
+# Other ports have no name with a slash and get no delay cell here.
 set leftover {}
 foreach endpoint [dict get $lists hold] {
   set pin_name [lindex $endpoint 0]
@@ -201,6 +218,17 @@ foreach endpoint [dict get $lists hold] {
 # setup leaves room for them. Shift setup is not repaired here.
 foreach endpoint [dict get $lists shift_hold] {
   lassign $endpoint pin_name slack
+  if {[string match scan_out* $pin_name]} {
+    if {[llength [get_pins -of_objects [get_nets -of_objects [get_ports $pin_name]] -filter "direction==input"]]} {
+      lappend leftover "shift hold $pin_name (port net with other loads)"
+      continue
+    }
+    set count [expr {min(4, int(ceil((1e12 * $hold_margin - $slack) / $delay_ps)))}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_port_delay $pin_name
+    }
+    continue
+  }
   if {[string first / $pin_name] < 0} {
     lappend leftover "shift hold $pin_name (port)"
     continue
