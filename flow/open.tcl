@@ -43,6 +43,13 @@ if {$sdc_file eq $::env(SDC_FUNC)} {
     -to [get_pins {u_reg_bridge/br_rdata*/D}]
   set_max_delay 290 -ignore_clock_latency -from [get_cells {u_reg_bridge/hold_*}] \
     -to [get_pins {u_reg_bridge/access_write*/D u_reg_bridge/reg_addr*/D u_reg_bridge/reg_wdata*/D}]
+
+  # Framer outputs, flow margin
+  # Each output's gate drives the wire to its port buffer, which extraction
+  # finds about 12 ps slower at SS than global route estimates it. The flow
+  # alone asks 25 ps more of the outputs, so that repair sizes that gate.
+  set_output_delay -clock core_clk -max 649 \
+    [get_ports {fr_ready fr_rsp_valid fr_rsp_underflow fr_rsp_data*}]
 }
 
 source $::env(SET_RC_TCL)
