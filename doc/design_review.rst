@@ -275,8 +275,8 @@ gave the findings below.
    * - D11
      - The repair stage pads every hold endpoint to a flat 15 ps margin. Measured on the routed block, the placement estimate is within 3.8 ps of the extracted hold slack over the scan inputs at the 99th percentile at FF, and 28 to 32 ps over register data and SRAM pins.
      - Serious
-     - Open. The margin is to be set by endpoint class from ``make hold-margin``, with the tail left to the ECO stage.
-     - Record h, section 5
+     - Open. The margin is to be set by endpoint class from ``make hold-margin``, with the tail left to the ECO stage. At the 99.9th percentile at FF the estimates were optimistic by 8.7 and 7.6 ps at scan inputs, 23.3 and 18.4 ps at register data and 37.9 and 25.7 ps at SRAM pins in records j and k, and with the flat margin and the global route stage's hold repair no endpoint was short of hold with extracted wires in either.
+     - Record h, section 5; records j and k, own reports
    * - D12
      - Setup repair at global route left 443 pins over the slew limit at SS (``u_payload_buf`` word bit 76 fans out to 16 loads at 486 ps, hold buffers ahead of ``g_deskew[2]``'s SRAM at 550 ps).
      - Serious
@@ -290,8 +290,8 @@ gave the findings below.
    * - D14
      - The ECO stage's detailed route works over the whole block although it rerouted 260 nets. In record i its first pass held 46.7 GB at 30%, against 30.8 GB at the same point of the full route, and it logged a pin without an access point on a net that the ECO had not touched. It was stopped with under 1 GB of memory left, so the repairs that the stage had made (83 slew nets, 12 cells swapped for setup, 26 hold buffers) never reached a routed database.
      - Serious
-     - Open. The routing now runs in a session of its own without parasitics or timing (``flow/eco_route.tcl``), at 4 threads. Tried on record i's ``6_final``, that session held 43 GB while it read the routed block's guides (1,000,000 of them), before its first pass, so the import of the whole routed block, not the threads or the timing data, fills the memory. Until the changed nets can be routed without that import, the global route stage takes the last misses with margins (15 ps of setup, 10% of slew). Run alone on record j's block, the session peaked at 44.2 GB and fits the machine; it then stopped on a pin without access point (DRT-1231), whose name the retry could not read from the router's Tcl error. The router's output is now kept for the retry, which then read the pin and began a second pass.
-     - ECO stage of records i and j (record j, section 7)
+     - Open. The routing now runs in a session of its own without parasitics or timing (``flow/eco_route.tcl``), at 4 threads. Tried on record i's ``6_final``, that session held 43 GB while it read the routed block's guides (1,000,000 of them), before its first pass, so the import of the whole routed block, not the threads or the timing data, fills the memory. Until the changed nets can be routed without that import, the global route stage takes the last misses with margins (15 ps of setup, 10% of slew). Run alone on record j's block, the session peaked at 44.2 GB and fits the machine; it then stopped on a pin without access point (DRT-1231), whose name the retry could not read from the router's Tcl error. The router's output is now kept for the retry, which then read the pin and began a second pass. On record k's block the session met no DRT-1231 stop, but its first pass took 28 min and left 2,190 violations, and its second pass covered the whole block again at the pace of a full detailed route, so it was stopped.
+     - ECO stage of records i, j and k (record k, section 4)
 
 The second routed block (runs/ record 2026-12-25-i) was read through its
 whole sign-off run and its own reports, and gave the findings below. The
@@ -325,7 +325,7 @@ figures of the fixes come from runs/ record 2026-12-25-j.
      - In shift mode every framer output missed hold at FF (259 of 259, ``fr_rsp_data[3]`` at -94.4 ps in the sign-off run of record i). The shift budgets count hold from the mean ``scan_clk`` arrival at the registers, about 300 ps at SS, while the framer-port registers launch from the early branch at about 85 ps, and the delay that would meet hold breaks the functional budget of 306 ps from the ``core_clk`` pin.
      - Serious
      - Every framer output is held at 0 while ``scan_en`` is high (specification, sections 3.9 and 13.1). The gate is a NOR2 of the register's QN and ``scan_en`` in place of the inverter, so the functional path keeps its number of cells, and in shift the outputs are constant and carry no hold check. The testbench checks the outputs over eight cycles of ``scan_en`` at the end of ``reset_together`` and fails on the RTL without the gate.
-     - ``reset_together`` on RTL with and without the gate; shift-mode output hold in the next sign-off run
+     - ``reset_together`` on RTL with and without the gate; sign-off run of record k: no framer output among the shift-mode checks
 
 The third routed block (runs 2026-12-25-j) gave the findings below.
 
@@ -342,19 +342,46 @@ The third routed block (runs 2026-12-25-j) gave the findings below.
      - After finding D17, 31 of 32 bridge read data bits took 111 to 140 ps at SS, but ``br_rdata[0]`` took 352.5 ps and the address and write data spread over 141.6 ps against 120. ``read_hold[0]`` drives 22.3 fF from its QN, because its scan neighbour stayed where the register stood before it moved, and reaches its output at 177 ps with 285 ps of slew. An ``AND3x1`` of ``reg_wdata[5]``'s select drives 12 fF of wire to the capture side (154 ps). The buses carry only their 640 ps bound, so repair never looks at them.
      - Minor
      - The flow alone times the bridge buses at 220 ps (read data) and 290 ps (address and write data), from their fastest bits of about 110 and 190 ps plus the spread limit less setup, so that repair sizes the slow bits; sign-off keeps the 640 ps bound of the constraints (``flow/open.tcl``). In a trial from synthesis, ``br_rdata[0]`` arrived at 135.7 ps after func repair.
-     - Bus report of the next layout
+     - Bus report of record k: spreads of 63.2 ps (address and write data) and 98.4 ps (read data) at SS
    * - D20
      - The core tree missed its skew at SS by 4.0 ps (84.0 ps). Its two latest sinks are ``payload_slot[5]`` of ``g_deskew[2]``'s payload entries 0 and 1 at 343.2 and 336.0 ps, 9 to 17 ps behind every other register, and they have the worst clock slew of the block (146.4 ps at SS). Each payload gate drives eight registers on both sides of the deskew SRAM, 44 um apart in x, from the SRAM's east edge: the clone rule keeps up to eight registers within 48 um in one group.
      - Serious
      - Every clone group spans 24 um or less, so that a register on the far side of a macro gets a clone of its own (``flow/cts.tcl``). A first limit of four registers within 48 um still left four registers across the SRAM (39 um). With the final rule, on a trial placement, each payload gate drove registers on one side only (3.4 um at most), and the tree stage estimated the core tree at 288.8 / 359.7 ps, 70.9 ps of skew at SS; that placement's leaf window came out 15 ps later than record j's.
-     - Clock report and clocks check of the next layout
+     - Clock report of record k: 348.5 / 63.3 ps at SS; clocks check of record k: no clock pin over 60 ps at TT
    * - D21
      - The four-copy integration run failed its framer output budget at SS by 25.0 ps at every copy. The block itself meets the budget by 3.9 ps, the SS Liberty model is 14.3 ps slower than the block on ``fr_rsp_data`` (13.0 ps on the other framer outputs), and the top's own wires from the block pins add the rest.
      - Serious
      - The 259 framer output registers are ``SDFHx4``, which reaches QN about 25 ps sooner than ``SDFHx1`` at their load (``flow/scan_replace.tcl``), so the block keeps the margin that the model and the top's wires take. Scan stitching takes every SDFH size.
-     - Integration run of the next views
+     - Integration run of record k: still 25.9 ps short at SS, since the slow stage is the gate after the register (finding D23)
    * - D22
      - Setup at SS missed by 20.4 ps at 28 endpoints in the sign-off run of record j, and by 39.1 ps at global route in record k, from ``g_client[c].u_client_acc/read_row`` to ``u_rate_adapt/residue_bits``, ``hold_off``, ``acc_pop`` and ``last_pick``. The path reads the 66-bit head through the row and bank selects (310 ps, behind a BUFx24 with 58 loads), decodes the insertion point from it with a chain of four OR4 gates (220 ps), and only then decides the pick (290 ps).
      - Serious
      - Each accumulator entry keeps an insertion flag, decoded from the input block as it is written, and the flags are read through the same selects as the head, so the picker takes ``pop_three`` from four flag bits (128 registers in all). An assertion compares every flag of a written head block with the decode of that block in every bench run, and it stopped the bench on a copy with one bank's flag forced wrong.
      - Bench, mutants and four-state runs on the changed RTL; timing of the next layout
+
+The fourth routed block (record k) gave the findings below.
+
+.. list-table:: Findings of the fourth routed block
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D23
+     - With SDFHx4 registers (finding D21) the worst framer output still met its budget by only 3.4 ps at SS on the routed block, and the four-copy integration run missed it by 25.9 ps at every copy. The register reaches QN in 59 ps, but the output's ``NOR2x1`` drives 10.5 fF of wire to the port buffer (80 ps, 165 ps of slew) and the ``BUFx2`` port buffer takes 76 ps into the port load. Global route had estimated the outputs about 12 ps faster, so repair left that stage at x1.
+     - Serious
+     - The flow alone times the framer outputs 25 ps tighter (``flow/open.tcl``), so that repair sizes the gate and the port buffer; the constraints and sign-off keep the budget of 306 ps from the ``core_clk`` pin.
+     - Framer port report and integration run of the next layout
+   * - D24
+     - After routing, ``scan_out[34]`` missed hold in shift mode by 5.6 ps at FF in the sign-off run. Chain 34 ends on ``u_framer_port/rsp_data[127]``, a framer-port register on the early branch (about 85 ps at SS against the mean register arrival of about 310 ps that the shift budgets count from), as the framer outputs did before finding D18. The shift-mode repair had met it with placement estimates, the global route stage repairs hold in func mode only, where the scan outputs carry a false path, and the ECO stage gave ports no delay cell.
+     - Minor
+     - The ECO stage puts delay cells on the port's own net behind its output buffer for a scan output short of hold in shift mode (``flow/eco.tcl``), checked first that the net has no other load.
+     - ECO stage of the next layout
+   * - D25
+     - The core tree's latest sinks are free-register leaves in the west half in records j and k (348.5 ps routed at SS in record k, 1.5 ps inside the limit of 350 ps). Timed at the tree stage, their clock paths spend 185 ps at SS in the second and third levels of the register tree, whose wires run to the west edge, where an east leaf's path spends 63 ps there. The leaf window follows the latest leaf, so every early leaf is delayed to within 50 ps of it (1,251 delay buffers at 1,043 leaves, 813 in record j).
+     - Serious
+     - Open. The trunk to the west half is to be buffered or widened at the tree stage so that the west leaves arrive with the rest, which moves the whole window earlier.
+     - Clock report of record k

@@ -94,16 +94,16 @@ final database.
    ============================  =================  =================
    Clock                         SS                 FF
    ============================  =================  =================
-   ``core_clk``, mean            257.2 ps           186.3 ps
-   ``lane_clk0`` to ``3``, mean  275.3 to 294.6 ps  179.3 to 192.2 ps
-   ``hclk``, mean                292.2 ps           197.5 ps
-   ``scan_clk``, mean            259.4 ps           186.1 ps
-   Framer-port registers         77.0 to 83.7 ps    48.2 to 56.0 ps
+   ``core_clk``, mean            273.4 ps           200.6 ps
+   ``lane_clk0`` to ``3``, mean  292.7 to 297.0 ps  190.3 to 193.5 ps
+   ``hclk``, mean                287.2 ps           192.4 ps
+   ``scan_clk``, mean            275.4 ps           199.9 ps
+   Framer-port registers         79.7 to 88.1 ps    50.1 to 59.1 ps
    ============================  =================  =================
 
-The figures come from the routed block of runs 2026-12-25-j, which is not
-signed off. Its core tree misses its skew target, so the chip's trees must
-be balanced to the figures of the signed-off block when it exists.
+The figures come from the routed block of runs 2026-12-26-k, which is not
+signed off, so the chip's trees must be balanced to the figures of the
+signed-off block when it exists.
 
 4. Port budgets
 ===============
@@ -178,9 +178,9 @@ judged from its M9 pins, with each ``fakeram7_64x256`` drawing 7 mW and each
 ``fakeram_256x128`` 9 mW and the cells at the activity of the testbench's
 workload run. The drop of the chip's grid up to the pins adds to it, so the
 chip must hold the block pins within its own share of the chip's budget. In
-the sign-off run of runs 2026-12-25-j the block drew 141.3 mW at SS on the
-workload run, 89.4 mW of it in the SRAMs, and its own drop was 1.36% on
-``VDD`` and 1.30% on ``VSS``, with ideal supplies at its M9 pins.
+the sign-off run of runs 2026-12-26-k the block drew 143.2 mW at SS on the
+workload run, 89.4 mW of it in the SRAMs, and its own drop was 1.30% on
+``VDD`` and 1.53% on ``VSS``, with ideal supplies at its M9 pins.
 
 7. Placement
 ============
@@ -269,7 +269,7 @@ on a missed budget, an interface without a timed path or an unconstrained
 endpoint other than a reset pin. ``make integration-faults`` shows it
 failing on overlapping copies and on a framer budget tightened to 900 ps.
 
-The run on the views of the routed block of runs 2026-12-25-j gave the
+The run on the views of the routed block of runs 2026-12-26-k gave the
 results below.
 
 .. table:: Integration results
@@ -282,15 +282,15 @@ results below.
    Pins on track                   All 2,848 block pins
    Global routing                  No overflow, 1.6% of the M2 to M7 resource
    Pins reached                    5,696 of 5,696 (2,848 nets)
-   Budgets at SS and FF            Met at FF; framer outputs miss by 24.9 to 25.0 ps at SS
+   Budgets at SS and FF            Met at FF; framer outputs miss by 25.9 to 26.0 ps at SS
    ==============================  ==========================================
 
-At SS the block itself meets the framer output budget by 3.9 ps, and the
-miss at the top is the model's setup pessimism of 14.3 ps and the top's
-wiring between the block pins and its ports. The run stops at its first
-failing corner, so the FF step was run on its own. On the views of runs
-2026-12-24-h, whose block missed the budget by 12.3 ps, the framer outputs
-missed by 41.9 to 45.1 ps at SS.
+At SS the block itself meets the framer output budget by 3.4 ps, and the
+miss at the top is the model's setup pessimism of 14.7 ps and the top's
+wiring between the block pins and its ports. Both corners are timed when
+one fails. On the views of runs 2026-12-25-j the framer outputs missed by
+24.9 to 25.0 ps at SS, and on those of runs 2026-12-24-h, whose block
+missed the budget by 12.3 ps, by 41.9 to 45.1 ps.
 
 11. Limits of the views
 =======================
@@ -316,9 +316,9 @@ following ways.
 ``make views`` compares the framer-port slack of each model in a
 one-instance wrapper with the block's own timing of the same corner and
 writes the difference to ``framer_ss.rpt`` and ``framer_ff.rpt``. On the
-routed block of runs 2026-12-25-j the models read up to 14.3 ps less
-setup slack and 18.9 to 29.1 ps more hold slack than the block at SS, and
-up to 6.2 ps less setup and 9.8 to 14.6 ps more hold slack at FF, so a chip
+routed block of runs 2026-12-26-k the models read up to 14.7 ps less
+setup slack and 18.9 to 30.2 ps more hold slack than the block at SS, and
+up to 6.1 ps less setup and 11.2 to 14.6 ps more hold slack at FF, so a chip
 that closes hold on the models must keep that much margin at the framer
 port.
 
