@@ -152,7 +152,7 @@ after another 28.3 min, with a peak of 43.5 GB, and this time without a
 DRT-1231 stop. That pass left 2,190 violations, and the second pass
 covered the whole block again at the pace of a full detailed route (30%
 in 8.7 min, 1,477 violations). The session was stopped there, 51 min in,
-so that the sign-off run could end within the session, and ``6_eco`` was
+so that the sign-off run could follow it, and ``6_eco`` was
 not written. The first pass of an ECO route on this block thus costs
 about what a full detailed route's first pass does, and the ECO's routing
 can be expected to take about as long as the stage's own (finding D14).
