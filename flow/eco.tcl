@@ -41,6 +41,114 @@ if {$dry_run} {
 }
 
 # ============================================================================
+# Database before the edits
+# ============================================================================
+
+# Pins of every signal net, to find the nets whose wires must go
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# The repair session takes the filler out before it looks at the cells,
+# so that the cell count below compares like with like. The incremental
+# global route starts ahead of the first edit, which is the clock-gate
+# step below, so that it sees every changed net.
+set repair_session [expr {![info exists ::env(ECO_LIST)]}]
+if {$repair_session} {
+  if {!$dry_run} {
+    remove_fillers
+  }
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before [net_pins $block]
+  if {!$dry_run} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    global_route -start_incremental
+  }
+}
+
+# ============================================================================
+# Clock-pin slew behind the clock gates
+# ============================================================================
+
+# The specification holds every register clock pin to 60 ps of slew at
+# TT. The gates were sized at the tree stage by register count and wire
+# span, a rule fitted on ICGx1 to ICGx3 whose ICGx4 and ICGx5 steps were
+# scaled by drive alone; on the routed block of record l it left 17 loads
+# 39 um around an ICGx4 at 83.9 ps at SS (70.1 ps at TT), and several
+# payload buffer gates with two to five registers over 35 um at 82.5 ps
+# (design review, finding D29). The routed slew at SS was 1.20 to 1.48
+# times that at TT, so a clock pin that stays at or under 64 ps at SS
+# keeps about 7 ps of the TT limit in hand. Each gate with a load over
+# that goes up one size at a time, timed on the extracted wire, until its
+# loads are inside. The DC sizes carry 5.9 fF of clock pin load against
+# 2.2 fF, so they come last.
+# Both sessions make this step, so that the shift lists are taken on the
+# same gates as the repair.
+set clock_pin_slew_max 64.0
+set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+
+# Worst slew over the loads of a gate's output net, in ps (the library
+# time unit of the platform), the maximum over the loaded corners
+proc gate_load_slew {inst} {
+  set worst 0.0
+  set net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set gates_over {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx\w+_ASAP7_75t_SL$} [[$inst getMaster] getName]] &&
+      [[$inst findITerm GCLK] getNet] ne "NULL" &&
+      [gate_load_slew $inst] > $clock_pin_slew_max} {
+    lappend gates_over $inst
+  }
+}
+set gate_steps {}
+set gates_left {}
+foreach inst $gates_over {
+  set name [$inst getName]
+  set before [gate_load_slew $inst]
+  regexp {^(ICGx\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size
+  set step [lsearch $gate_ladder $size]
+  if {$step < 0} {
+    utl::error FLW 90 "clock gate $name is an $size, which is not on the gate ladder"
+  }
+  while {[gate_load_slew $inst] > $clock_pin_slew_max && $step + 1 < [llength $gate_ladder]} {
+    incr step
+    set master [lindex $gate_ladder $step]_ASAP7_75t_SL
+    replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
+  }
+  set after [gate_load_slew $inst]
+  puts [format "clock gate %s: %s to %s, load slew %.1f to %.1f ps at SS" \
+          $name $size [lindex $gate_ladder $step] $before $after]
+  dict incr gate_steps "$size to [lindex $gate_ladder $step]"
+  if {$after > $clock_pin_slew_max} {
+    lappend gates_left $name
+  }
+}
+puts "clock gates over $clock_pin_slew_max ps at SS: [llength $gates_over], sized up: [expr {[dict size $gate_steps] ? $gate_steps : 0}]"
+
+# ============================================================================
 # Violating endpoints
 # ============================================================================
 
@@ -81,38 +189,6 @@ dict set lists shift_setup [read_list $eco_dir/shift.setup]
 dict set lists shift_hold  [read_list $eco_dir/shift.hold]
 
 # ============================================================================
-# Database before the edits
-# ============================================================================
-
-# Pins of every signal net, to find the nets whose wires must go
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set pins_before [net_pins $block]
-
-if {!$dry_run} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  remove_fillers
-  global_route -start_incremental
-}
-
-# ============================================================================
 # Repair on the listed endpoints
 # ============================================================================
 
@@ -136,8 +212,11 @@ unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en scan_in*}]
 
+# Setup is repaired to 5 ps above zero: the changed nets are timed
+# without wires here, and the reroute moves them (design review, D28).
+set setup_margin 5e-12
 if {[llength [dict get $lists setup]]} {
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin [expr {$setup_margin * 1e12}] -repair_tns 100 -skip_last_gasp
 }
 if {[llength [dict get $lists hold]]} {
   repair_timing -hold -hold_margin [expr {$hold_margin * 1e12}] -max_buffer_percent 10
@@ -219,6 +298,9 @@ proc insert_port_delay {name} {
 
 # Other ports have no name with a slash and get no delay cell here.
 set leftover {}
+foreach name $gates_left {
+  lappend leftover "clock-pin slew behind $name"
+}
 foreach endpoint [dict get $lists hold] {
   set pin_name [lindex $endpoint 0]
   if {[string first / $pin_name] < 0} {
