@@ -153,7 +153,7 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 .PHONY: ci ci-bench ci-early model image
 
-ci: ci-bench bench-cases lib-cases xcheck ci-flow check-floorplan scanshift ci-early
+ci: ci-bench bench-cases lib-cases router-cases xcheck ci-flow check-floorplan scanshift ci-early
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -174,6 +174,12 @@ bench-cases:
 .PHONY: lib-cases
 lib-cases:
 	sh tests/cases/seq_libs_cases.sh
+
+# The router-report check of the ECO route refuses a report with
+# violations, a missing one and one it cannot read.
+.PHONY: router-cases
+router-cases:
+	bash tests/cases/router_report.sh
 
 ci-early: $(BUILD)/4_stitch.odb
 	$(SIGNOFF) --early $(BUILD)/4_stitch.odb

@@ -5,6 +5,13 @@
 # The repair session (flow/eco.tcl) leaves the changed nets without wires
 # and with new guides in 6_eco_placed.odb. This session loads no
 # parasitics and times nothing, so the router has the memory to itself.
+#
+# Every signal wire is routed again from the guides. On record l's block
+# the router, given only the 102 changed nets among the kept wires,
+# stopped twice on pins without access point (DRT-1231) on untouched nets,
+# and its third attempt ended with 587 violations that it no longer
+# worked on from its fifth pass (design review, finding D14). From the
+# guides alone the same router left none in every full route so far.
 set input 6_eco_placed.odb
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -20,13 +27,24 @@ proc destroy_wire {net} {
 }
 
 set unrouted 0
+set destroyed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" &&
-      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  } else {
+    destroy_wire $net
+    incr destroyed
   }
 }
-puts "ECO route: $unrouted signal nets without wires"
+puts "ECO route: $unrouted signal nets changed by the ECO, $destroyed more lose their wires"
+
+# The router's violations after its last pass (flow/router_report.tcl)
+source flow/router_report.tcl
 
 # ============================================================================
 # Detailed route
@@ -56,6 +74,7 @@ proc route {} {
 # of that cell then lose their wires too, and the route is run again, at
 # most three times.
 file mkdir $build_dir/reports
+file delete -force $build_dir/reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   if {![catch route message]} {
     break
@@ -85,6 +104,8 @@ for {set pass 0} {$pass < 3 && [repair_antennas -ratio_margin 10]} {incr pass} {
   route
 }
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+
+check_router_report $build_dir/reports/eco_drc.rpt
 
 if {![design_is_routed]} {
   utl::error FLW 87 "the design has unrouted nets"

@@ -50,7 +50,7 @@ $(STAMPS)/6_eco: FORCE $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(LIBS)
 
 # The repair session writes 6_eco_placed, and the route session, which
 # loads no parasitics, routes it at its own fixed thread count.
-THREADS_6_eco_route := 4
+THREADS_6_eco_route := 6
 
 $(BUILD)/6_eco_placed.odb: $(STAMPS)/6_eco
 	@mkdir -p $(LOGS)
@@ -58,7 +58,7 @@ $(BUILD)/6_eco_placed.odb: $(STAMPS)/6_eco
 	$(OPENROAD) -log $(LOGS)/6_eco.log flow/eco.tcl
 
 $(STAMPS)/6_eco_route: FORCE $(BUILD)/6_eco_placed.odb
-	$(call stamp,$(BUILD)/6_eco_placed.odb flow/eco_route.tcl $(COMMON),$(THREADS_6_eco_route))
+	$(call stamp,$(BUILD)/6_eco_placed.odb flow/eco_route.tcl flow/router_report.tcl $(COMMON),$(THREADS_6_eco_route))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/6_eco_route
 	@mkdir -p $(LOGS) $(BUILD)/reports
