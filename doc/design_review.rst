@@ -409,7 +409,7 @@ The fifth layout (runs 2026-12-26-l) gave the findings below.
    * - D28
      - In the sign-off timing of record l, 35 endpoints on the write side of client 2's accumulator missed setup at SS by up to 13.5 ps, 27 of them clock gate enables of its bank rows. Every path starts at ``u_xbar/xb_block[557]``, whose ``SDFHx1`` drives 21.3 fF from its QN (275.5 ps of slew, 168.8 ps from the clock), and the paths to ``stored[12]`` pass ``place8491``, a ``BUFx10`` with 97 loads on 74.1 fF, 171.6 ps of wire to its far load. Global route had every one inside its 15 ps setup margin; extracted, the long nets are slower than estimated by more, as the slews of finding D27 were.
      - Serious
-     - Open. The ECO stage's repair session took the class to +3.8 ps with 4 cells resized (record l, section 8), and, with a setup margin of 5 ps for the rerouted nets, to +7.2 ps with 9 cells resized (record m, section 1); its routing is finding D14. At the cause, the estimates of long nets are to be correlated with extraction on this block, so that the global route stage's repair sees them.
+     - Open. The ECO stage's repair session took the class to +3.8 ps with 4 cells resized (record l, section 8), and, with a setup margin of 5 ps for the rerouted nets, to +7.2 ps with 9 cells resized (record m, section 1); its routing is finding D14. Routed again from the guides, the ECO layout has 8 of the ``stored[12]`` endpoints at -1.0 to -6.7 ps (record m, section 3): the reroute moves this class by more than the margin, so the fan-out of ``place8491`` is to be split at its cause. At the cause, the estimates of long nets are to be correlated with extraction on this block, so that the global route stage's repair sees them.
      - Own timing and ECO repair session of record l
    * - D29
      - The sign-off run of record l found 12 of 28,243 clock pins over the 60 ps clock-pin slew limit at TT, up to 70.1 ps at ``g_client[0].u_client_acc/g_bank[0].g_row[7].stored[18]``, where record k had none. The flow's own clock report holds clock pins to the 320 ps slew limit only (83.9 ps at SS at the same pin, no pin over), and the list made before the sign-off run did not time TT, so the item reached the sign-off run unlisted and its verdict was FAIL.
