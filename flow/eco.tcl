@@ -91,14 +91,15 @@ if {$repair_session} {
 # 39 um around an ICGx4 at 83.9 ps at SS (70.1 ps at TT), and several
 # payload buffer gates with two to five registers over 35 um at 82.5 ps
 # (design review, finding D29). The routed slew at SS was 1.20 to 1.48
-# times that at TT, so a clock pin that stays at or under 64 ps at SS
-# keeps about 7 ps of the TT limit in hand. Each gate with a load over
-# that goes up one size at a time, timed on the extracted wire, until its
+# times that at TT, so a clock pin at 64 ps at SS keeps about 7 ps of the
+# TT limit in hand. The reroute that follows this stage took gate loads up
+# by as much as 2.7 ps (record m), so each gate with a load over 60 ps at
+# SS goes up one size at a time, timed on the extracted wire, until its
 # loads are inside. The DC sizes carry 5.9 fF of clock pin load against
 # 2.2 fF, so they come last.
 # Both sessions make this step, so that the shift lists are taken on the
 # same gates as the repair.
-set clock_pin_slew_max 64.0
+set clock_pin_slew_max 60.0
 set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 
 # Worst slew over the loads of a gate's output net, in ps (the library
@@ -207,20 +208,22 @@ proc endpoint_pin {name} {
 set hold_margin 5e-12
 
 # Slew and capacitance first, as in the repair stage, with the test ports
-# released so that nets under case analysis are repaired too
+# released so that nets under case analysis are repaired too. Pins within
+# 5% of the slew limit are repaired as well, since the reroute took one
+# hold buffer input 3.3 ps over the limit at SS (record m).
 unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
-repair_design
+repair_design -slew_margin 5
 set_case_analysis 0 [get_ports {test_mode scan_en scan_in*}]
 
-# Setup is repaired to 5 ps above zero: the changed nets are timed
-# without wires here, and the reroute moves them (design review, D28).
-set setup_margin 5e-12
-if {[llength [dict get $lists setup]]} {
-  repair_timing -setup -setup_margin [expr {$setup_margin * 1e12}] -repair_tns 100 -skip_last_gasp
-}
-if {[llength [dict get $lists hold]]} {
-  repair_timing -hold -hold_margin [expr {$hold_margin * 1e12}] -max_buffer_percent 10
-}
+# Setup is repaired to 20 ps above zero. The changed nets are timed
+# without wires here, and the reroute of every signal wire moved the
+# place8491 class by up to 14 ps in record m (design review, D28).
+set setup_margin 20e-12
+repair_timing -setup -setup_margin [expr {$setup_margin * 1e12}] -repair_tns 100 -skip_last_gasp
+
+# Hold is repaired after setup in every case, since the setup moves can
+# take endpoints short of it
+repair_timing -hold -hold_margin [expr {$hold_margin * 1e12}] -max_buffer_percent 10
 
 # Leftovers
 proc endpoint_slack {name delay corner} {
