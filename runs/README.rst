@@ -32,17 +32,18 @@ that the detailed router left.
    j, section 6  4        Global route          -35.4     -0.873    +7.1           0         n/a  32,124 with macros
    2026-12-26-k  4        Sign-off run          -18.5     -0.085    +5.3           0         0    31,984 with macros
    2026-12-26-l  4        Sign-off run          -13.5     -0.148    +6.4           0         0    31,428 with macros
-   2026-12-26-m  4        ECO route, own lists  -6.7      -0.034    met            n/a       0    not measured
+   2026-12-26-m  4        ECO, sign-off run     -6.7      -0.034    +8.2           n/a       0    31,227 with macros
    ============  =======  ====================  ========  ========  =============  ========  ===  ==================
 
 Records a and b were made while the RTL units were still being integrated,
 and their databases were not kept, so only the figures that their logs
 printed at the time are given.
 
-Records i, j, k and l were signed off on their routed blocks before the
-timing ECO (``6_final``). Record m is the timing ECO of record l's block
-(``6_eco``), timed by the ECO stage's list sessions with OpenRCX
-parasitics, without a sign-off run; its hold entry says only that no
-endpoint was short at FF. Section 6 of record j is the shift gate of the framer
-outputs, run to global route only, whose figures at that stage are
-placement and global-route estimates.
+Records i, j, k and l had their sign-off runs on the routed blocks before
+the timing ECO (``6_final``). Record m is the timing ECO of record l's
+block (``6_eco``), with its sign-off run on the ECO layout. From record m
+on, cell area is the sum of the sign-off run's cell and macro areas
+(31,225 um2 for record l by that measure); the earlier figures are the
+design area that the global route stage printed. Section 6 of record j is
+the shift gate of the framer outputs, run to global route only, whose
+figures at that stage are placement and global-route estimates.
