@@ -12,10 +12,9 @@ STAMPS   := $(BUILD)/stamps
 THREADS  := 4
 ROUTE_THREADS := 8
 
-# The signed-off layout: the routed block. The timing ECO's layout
-# (6_eco) is read with LAYOUT=6_eco once its routing fits in memory
-# (design review, finding D14).
-LAYOUT   := 6_final
+# The signed-off layout is the routed block after the timing ECO. The
+# block before it is read with LAYOUT=6_final.
+LAYOUT   := 6_eco
 
 # The platform assigns DONT_USE_CELLS outright, so the whole list goes on
 # make's command line. DFFHQx4 has no scan twin.

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Written by flow/views/timing.tcl from constraints/handoff/func.sdc, with the
-# insertion of build/kavehlo_sar/6_final.odb at FF. Edit the template, not this copy.
+# insertion of build/kavehlo_sar/6_eco.odb at FF. Edit the template, not this copy.
 
 # ============================================================================
 # Block insertion
@@ -16,8 +16,8 @@
 set insertion(lane_clk0) 192.9
 set insertion(lane_clk1) 193.0
 set insertion(lane_clk2) 193.2
-set insertion(lane_clk3) 190.6
-set insertion(hclk)      190.3
+set insertion(lane_clk3) 190.5
+set insertion(hclk)      190.0
 
 # ============================================================================
 # Clocks

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Written by flow/views/timing.tcl from constraints/handoff/func.sdc, with the
-# insertion of build/kavehlo_sar/6_final.odb at SS. Edit the template, not this copy.
+# insertion of build/kavehlo_sar/6_eco.odb at SS. Edit the template, not this copy.
 
 # ============================================================================
 # Block insertion
@@ -13,11 +13,11 @@
 # corner. The lane and AHB budgets count from that arrival, so their delays
 # are moved by it below. The hand-off copy of each corner carries its own
 # figures, and zero stands for ideal clocks.
-set insertion(lane_clk0) 295.7
+set insertion(lane_clk0) 295.6
 set insertion(lane_clk1) 296.4
-set insertion(lane_clk2) 296.7
-set insertion(lane_clk3) 292.9
-set insertion(hclk)      284.4
+set insertion(lane_clk2) 296.6
+set insertion(lane_clk3) 292.7
+set insertion(hclk)      284.0
 
 # ============================================================================
 # Clocks

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Written by flow/views/timing.tcl from constraints/handoff/shift.sdc, with the
-# insertion of build/kavehlo_sar/6_final.odb at SS. Edit the template, not this copy.
+# insertion of build/kavehlo_sar/6_eco.odb at SS. Edit the template, not this copy.
 
 # ============================================================================
 # Block insertion
@@ -12,7 +12,7 @@
 # Mean clock arrival at the block's registers from the clock pins, at one
 # corner. The port budgets count from that arrival. The hand-off copy of
 # each corner carries its own figure, and zero stands for ideal clocks.
-set insertion(scan_clk) 262.6
+set insertion(scan_clk) 262.3
 
 # ============================================================================
 # Clock

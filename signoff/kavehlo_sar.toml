@@ -6,10 +6,10 @@ include = "signoff/kavehlo_sar.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The signed-off layout is the routed block; the layout after the timing
-# ECO is read with -D layout=6_eco.
+# The signed-off layout is the routed block after the timing ECO; the
+# block before it is read with -D layout=6_final.
 [vars]
-layout = "6_final"
+layout = "6_eco"
 
 [files]
 synth = "build/kavehlo_sar/1_synth.v"
