@@ -275,7 +275,7 @@ gave the findings below.
      - The repair stage pads every hold endpoint to a flat 15 ps margin. Measured on the routed block, the placement estimate is within 3.8 ps of the extracted hold slack over the scan inputs at the 99th percentile at FF, and 28 to 32 ps over register data and SRAM pins.
      - Serious
      - Open. The margin is to be set by endpoint class from ``make hold-margin``, with the tail left to the ECO stage. At the 99.9th percentile at FF the estimates were optimistic by 8.7 and 7.6 ps at scan inputs, 23.3 and 18.4 ps at register data and 37.9 and 25.7 ps at SRAM pins in records j and k, and with the flat margin and the global route stage's hold repair no endpoint was short of hold with extracted wires in either.
-     - Record h, section 5; records j, k and l, own reports (record l at FF: 7.9, 14.3 and 27.3 ps at scan inputs, register data and SRAM pins; two scan inputs short by up to 4.6 ps in shift mode at sign-off)
+     - Record h, section 5; records j, k and l, own reports (record l at FF: 7.9, 14.3 and 27.3 ps at scan inputs, register data and SRAM pins; two scan inputs short by up to 4.6 ps in shift mode at sign-off, met with the ECO stage's delay cells in records m and n)
    * - D12
      - Setup repair at global route left 443 pins over the slew limit at SS (``u_payload_buf`` word bit 76 fans out to 16 loads at 486 ps, hold buffers ahead of ``g_deskew[2]``'s SRAM at 550 ps).
      - Serious
@@ -289,8 +289,8 @@ gave the findings below.
    * - D14
      - The ECO stage's detailed route works over the whole block although it rerouted 260 nets. In record i its first pass held 46.7 GB at 30%, against 30.8 GB at the same point of the full route, and it logged a pin without an access point on a net that the ECO had not touched. It was stopped with under 1 GB of memory left, so the repairs that the stage had made (83 slew nets, 12 cells swapped for setup, 26 hold buffers) never reached a routed database.
      - Serious
-     - Open. The routing now runs in a session of its own without parasitics or timing (``flow/eco_route.tcl``), at 4 threads. Tried on record i's ``6_final``, that session held 43 GB while it read the routed block's guides (1,000,000 of them), before its first pass, so the import of the whole routed block, not the threads or the timing data, fills the memory. Until the changed nets can be routed without that import, the global route stage takes the last misses with margins (15 ps of setup, 10% of slew). Run alone on record j's block, the session peaked at 44.2 GB and fits the machine; it then stopped on a pin without access point (DRT-1231), whose name the retry could not read from the router's Tcl error. The router's output is now kept for the retry, which then read the pin and began a second pass. On record k's block the session met no DRT-1231 stop, but its first pass took 28 min and left 2,190 violations, and its second pass covered the whole block again at the pace of a full detailed route, so it was stopped. On record l's block (record m) the session, given the 102 changed nets among the kept wires, stopped twice on pins without access point of untouched registers, 10 and 30 um from the nearest changed cell, and its third attempt left 587 violations, which its passes from the fifth on no longer worked on; it had no check on them. From commit ``7fd1b5d`` every signal wire is routed again from the guides at 6 threads, as the full route that has left no violation in every record, and the session stops on any violation left in the router's report (``flow/router_report.tcl``, FLW-0091).
-     - ECO stage of records i, j and k (record k, section 4); record l, section 8: its repair session left 21 nets to route, and its routing was not run beside the sign-off run for want of memory; record m, sections 2 and 3
+     - The routing now runs in a session of its own without parasitics or timing (``flow/eco_route.tcl``), at 4 threads. Tried on record i's ``6_final``, that session held 43 GB while it read the routed block's guides (1,000,000 of them), before its first pass, so the import of the whole routed block, not the threads or the timing data, fills the memory. Until the changed nets can be routed without that import, the global route stage takes the last misses with margins (15 ps of setup, 10% of slew). Run alone on record j's block, the session peaked at 44.2 GB and fits the machine; it then stopped on a pin without access point (DRT-1231), whose name the retry could not read from the router's Tcl error. The router's output is now kept for the retry, which then read the pin and began a second pass. On record k's block the session met no DRT-1231 stop, but its first pass took 28 min and left 2,190 violations, and its second pass covered the whole block again at the pace of a full detailed route, so it was stopped. On record l's block (record m) the session, given the 102 changed nets among the kept wires, stopped twice on pins without access point of untouched registers, 10 and 30 um from the nearest changed cell, and its third attempt left 587 violations, which its passes from the fifth on no longer worked on; it had no check on them. From commit ``7fd1b5d`` every signal wire is routed again from the guides at 6 threads, as the full route that has left no violation in every record, and the session stops on any violation left in the router's report (``flow/router_report.tcl``, FLW-0091). Closed by that change: the reroute converged with no violation on both ECO layouts made since, in eight passes and 1 h 34 min at 44.1 GB (record m) and in six passes and 1 h 28 min at 43.7 GB (record n). Every ECO therefore costs the memory and time of a whole detailed route.
+     - ECO stage of records i, j and k (record k, section 4); record l, section 8: its repair session left 21 nets to route, and its routing was not run beside the sign-off run for want of memory; record m, sections 2 and 3; record n, section 2
 
 The second routed block (runs/ record 2026-12-25-i) was read through its
 whole sign-off run and its own reports, and gave the findings below. The
@@ -409,10 +409,10 @@ The fifth layout (runs 2026-12-26-l) gave the findings below.
    * - D28
      - In the sign-off timing of record l, 35 endpoints on the write side of client 2's accumulator missed setup at SS by up to 13.5 ps, 27 of them clock gate enables of its bank rows. Every path starts at ``u_xbar/xb_block[557]``, whose ``SDFHx1`` drives 21.3 fF from its QN (275.5 ps of slew, 168.8 ps from the clock), and the paths to ``stored[12]`` pass ``place8491``, a ``BUFx10`` with 97 loads on 74.1 fF, 171.6 ps of wire to its far load. Global route had every one inside its 15 ps setup margin; extracted, the long nets are slower than estimated by more, as the slews of finding D27 were.
      - Serious
-     - Open. The ECO stage's repair session took the class to +3.8 ps with 4 cells resized (record l, section 8), and, with a setup margin of 5 ps for the rerouted nets, to +7.2 ps with 9 cells resized (record m, section 1); its routing is finding D14. Routed again from the guides, the ECO layout has 8 of the ``stored[12]`` endpoints at -1.0 to -6.7 ps (record m, section 3): the reroute moves this class by more than the margin, so the fan-out of ``place8491`` is to be split at its cause. At the cause, the estimates of long nets are to be correlated with extraction on this block, so that the global route stage's repair sees them.
-     - Own timing and ECO repair session of record l
+     - The ECO stage's repair session took the class to +3.8 ps with 4 cells resized (record l, section 8), and, with a setup margin of 5 ps for the rerouted nets, to +7.2 ps with 9 cells resized (record m, section 1); its routing is finding D14. Routed again from the guides, the ECO layout has 8 of the ``stored[12]`` endpoints at -1.0 to -6.7 ps (record m, section 3): the reroute moves this class by more than the margin, so the fan-out of ``place8491`` is to be split at its cause. At the cause, the estimates of long nets are to be correlated with extraction on this block, so that the global route stage's repair sees them. The ECO stage now repairs setup to 20 ps above zero, more than the 14 ps that the reroute took (commit ``be502bc``): 86 endpoints were inside the margin on record l's wires, 18 cells were resized, and after the reroute the own lists and the sign-off run of record n found every setup endpoint met at SS, the class itself the worst at +5.2 ps, so the reroute took about 15 ps again. The class is met in the signed-off layout with little in hand, and the correlation of long nets at global route stays for the next full build.
+     - Own timing and ECO repair session of record l; record m, sections 3 and 4; record n, sections 1, 3 and 4
    * - D29
      - The sign-off run of record l found 12 of 28,243 clock pins over the 60 ps clock-pin slew limit at TT, up to 70.1 ps at ``g_client[0].u_client_acc/g_bank[0].g_row[7].stored[18]``, where record k had none. The flow's own clock report holds clock pins to the 320 ps slew limit only (83.9 ps at SS at the same pin, no pin over), and the list made before the sign-off run did not time TT, so the item reached the sign-off run unlisted and its verdict was FAIL.
      - Serious
      - The cause was read on record l's ``6_final`` with its SPEF: 24 clock gates had a load over 64 ps at SS, 12 of them ``ICGx4`` clones with 17 or 18 registers (client 0's bank 0 rows and payload buffer entries, 28.6 to 30.8 units of the sizing rule of finding D16, inside the 32 that it gives an ``ICGx4``) and 9 ``ICGx1`` to ``ICGx2`` payload entry clones with two to nine registers over 24 to 39 um. The worst, ``g_row[7].u_gate/u_icg_clone2``, drove 17 registers over 20 x 19 um with 13.6 fF of wire (21.5 fF in all) to 83.9 ps at SS. The rule's ``ICGx4`` and ``ICGx5`` steps were scaled from ``ICGx3`` by drive and hold too much wire, and its wire term undercounts a few registers spread wide. The ECO stage now sizes each gate with a load over 64 ps at SS one step at a time on the extracted wire (``ICGx1`` to ``ICGx5``, then ``ICGx6p67DC`` and ``ICGx8DC``, whose clock pin load is 5.9 fF against 2.2 fF), which keeps about 7 ps of the TT limit at the lowest ratio seen (1.20). The tree stage's rule itself is unchanged in this layout, since a change there rebuilds it from the tree stage.
-     - Sign-off run of record l; ``signoff run --only clocks`` of record l with the pending row: OPEN, both items listed; ECO repair session of record m: 24 gates sized up, every one at or under 64 ps at SS (63.7 ps the highest)
+     - Sign-off run of record l; ``signoff run --only clocks`` of record l with the pending row: OPEN, both items listed; ECO repair session of record m: 24 gates sized up, every one at or under 64 ps at SS (63.7 ps the highest); sign-off run of record m: 54.4 ps at TT at the worst clock pin; sign-off run of record n (bound 60 ps at SS, 81 gates sized): 59.7 ps at TT at the worst clock pin, behind a payload entry gate whose load the reroute took from 52.0 to 71.3 ps at SS

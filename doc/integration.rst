@@ -94,16 +94,15 @@ final database.
    ============================  =================  =================
    Clock                         SS                 FF
    ============================  =================  =================
-   ``core_clk``, mean            259.3 ps           189.3 ps
-   ``lane_clk0`` to ``3``, mean  292.9 to 296.7 ps  190.6 to 193.2 ps
-   ``hclk``, mean                284.4 ps           190.3 ps
-   ``scan_clk``, mean            262.6 ps           189.6 ps
+   ``core_clk``, mean            258.9 ps           189.0 ps
+   ``lane_clk0`` to ``3``, mean  292.7 to 296.6 ps  190.5 to 193.2 ps
+   ``hclk``, mean                284.0 ps           190.0 ps
+   ``scan_clk``, mean            262.3 ps           189.3 ps
    Framer-port registers         79.1 to 87.9 ps    49.6 to 59.1 ps
    ============================  =================  =================
 
-The figures come from the routed block of runs 2026-12-26-l, which is not
-signed off, so the chip's trees must be balanced to the figures of the
-signed-off block when it exists.
+The figures come from the signed-off layout, the block of runs
+2026-12-26-n after its timing ECO.
 
 4. Port budgets
 ===============
@@ -178,9 +177,9 @@ judged from its M9 pins, with each ``fakeram7_64x256`` drawing 7 mW and each
 ``fakeram_256x128`` 9 mW and the cells at the activity of the testbench's
 workload run. The drop of the chip's grid up to the pins adds to it, so the
 chip must hold the block pins within its own share of the chip's budget. In
-the sign-off run of runs 2026-12-26-l the block drew 138.6 mW at SS on the
+the sign-off run of runs 2026-12-26-n the block drew 138.6 mW at SS on the
 workload run, 89.4 mW of it in the SRAMs, and its own drop was 1.20% on
-``VDD`` and 1.19% on ``VSS``, with ideal supplies at its M9 pins.
+``VDD`` and 1.18% on ``VSS``, with ideal supplies at its M9 pins.
 
 7. Placement
 ============
@@ -272,8 +271,8 @@ on a missed budget, an interface without a timed path or an unconstrained
 endpoint other than a reset pin. ``make integration-faults`` shows it
 failing on overlapping copies and on a framer budget tightened to 900 ps.
 
-The run on the views of the routed block of runs 2026-12-26-l gave the
-results below.
+The run on the views of the signed-off layout (runs 2026-12-26-n) gave
+the results below.
 
 .. table:: Integration results
 
@@ -285,10 +284,10 @@ results below.
    Pins on track                   All 2,848 block pins
    Global routing                  No overflow, 1.60% of the M2 to M7 resource
    Pins reached                    5,696 of 5,696 (2,848 nets)
-   Budgets at SS and FF            Met at every copy and corner; framer outputs +7.3 to +8.9 ps at SS, +136.6 to +137.7 ps at FF
+   Budgets at SS and FF            Met at every copy and corner; framer outputs +7.3 to +9.3 ps at SS, +136.6 to +137.7 ps at FF
    ==============================  ==========================================
 
-At SS the block itself meets the framer output budget by 32.6 ps, of
+At SS the block itself meets the framer output budget by 32.8 ps, of
 which the model's setup pessimism (9.3 ps) and the top's wiring between
 the block pins and its ports take the rest to 7.3 ps. Both corners are
 timed when one fails. On the views of runs 2026-12-26-k, whose block met
@@ -320,9 +319,9 @@ following ways.
 ``make views`` compares the framer-port slack of each model in a
 one-instance wrapper with the block's own timing of the same corner and
 writes the difference to ``framer_ss.rpt`` and ``framer_ff.rpt``. On the
-routed block of runs 2026-12-26-l the models read up to 13.2 ps less
+signed-off layout of runs 2026-12-26-n the models read up to 13.2 ps less
 setup slack and 18.6 to 30.0 ps more hold slack than the block at SS, and
-up to 6.0 ps less setup and 11.0 to 14.6 ps more hold slack at FF, so a chip
+up to 6.0 ps less setup and 11.1 to 14.6 ps more hold slack at FF, so a chip
 that closes hold on the models must keep that much margin at the framer
 port.
 

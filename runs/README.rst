@@ -33,6 +33,7 @@ that the detailed router left.
    2026-12-26-k  4        Sign-off run          -18.5     -0.085    +5.3           0         0    31,984 with macros
    2026-12-26-l  4        Sign-off run          -13.5     -0.148    +6.4           0         0    31,428 with macros
    2026-12-26-m  4        ECO, sign-off run     -6.7      -0.034    +8.2           n/a       0    31,227 with macros
+   2026-12-26-n  4        ECO, sign-off run     +5.2      0         +7.1           n/a       0    31,229 with macros
    ============  =======  ====================  ========  ========  =============  ========  ===  ==================
 
 Records a and b were made while the RTL units were still being integrated,
@@ -41,7 +42,8 @@ printed at the time are given.
 
 Records i, j, k and l had their sign-off runs on the routed blocks before
 the timing ECO (``6_final``). Record m is the timing ECO of record l's
-block (``6_eco``), with its sign-off run on the ECO layout. From record m
+block (``6_eco``), with its sign-off run on the ECO layout, and record n
+the same ECO with margins for the reroute, the signed-off layout. From record m
 on, cell area is the sum of the sign-off run's cell and macro areas
 (31,225 um2 for record l by that measure); the earlier figures are the
 design area that the global route stage printed. Section 6 of record j is
