@@ -172,6 +172,46 @@ passed and the record written to ``runs/signoff.csv`` (commit
    pass slew/func/TT (clocks): 59.707 ps (at most 60), u_payload_buf/g_entry[12].word[180]$_DFF_P_/CLK; 0 of 28243 pins over
    SIGNOFF PASS kavehlo_sar: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+The worst path of each clock, read from the sign-off run's timing reports
+(setup at SS, hold at FF), is given below in ps.
+
+.. table:: Worst path per clock and mode
+
+   =========  =====  ======  =====  ===========================================================================
+   Clock      Mode   Check   Slack  Path
+   =========  =====  ======  =====  ===========================================================================
+   core_clk   func   setup   5.2    ``u_xbar/xb_block[541]`` to ``g_client[2]...g_bank[1].g_row[7].stored[12]``
+   lane_clk0  func   setup   444.3  ``lane0_block[43]`` to ``g_lane[0].u_lane_rx/input_word[43]``
+   lane_clk1  func   setup   439.2  ``lane1_block[48]`` to ``g_lane[1].u_lane_rx/input_word[48]``
+   lane_clk2  func   setup   429.8  ``lane2_block[57]`` to ``g_lane[2].u_lane_rx/input_word[57]``
+   lane_clk3  func   setup   437.4  ``lane3_block[45]`` to ``g_lane[3].u_lane_rx/input_word[45]``
+   hclk       func   setup   283.3  ``u_core_reset/retime[1]`` to ``u_reg_bridge/u_core_reset_sync/meta``
+   core_clk   func   hold    7.1    ``u_gearbox/g_shift_bit[7].g_copy[10].copy`` to ``u_gearbox/g_residue[3].residue[66]``
+   lane_clk0  func   hold    11.4   ``g_lane[0].u_lane_rx/input_word[49]`` to ``g_entry[3].word[18]``
+   lane_clk1  func   hold    12.8   ``g_lane[1].u_lane_rx/g_entry[2].word[0]`` to ``g_entry[6].word[12]``
+   lane_clk2  func   hold    12.2   ``g_lane[2].u_lane_rx/g_entry[5].word[5]`` to ``g_entry[5].word[11]``
+   lane_clk3  func   hold    12.5   ``lane3_block[65]`` to ``g_lane[3].u_lane_rx/input_word[65]``
+   hclk       func   hold    14.0   ``u_ahb_slave/ahb_hrdata[0]`` to ``u_ahb_slave/br_addr[10]``
+   scan_clk   shift  setup   4455   ``fr_req_client[1]`` to ``u_framer_port/rq_client[1]``
+   scan_clk   shift  hold    2.2    ``scan_in[26]`` to ``u_payload_buf/g_entry[5].word[149]``
+   =========  =====  ======  =====  ===========================================================================
+
+The worst core path still crosses the 97-load net of finding D28, now
+split by the slew repair of the ECO: ``place8491`` drives five loads, one
+of them ``wire29053``, a ``BUFx16f`` that drives the other 93 on 70.7 fF
+with 143.8 ps of wire to its far load at SS.
+
+.. code-block:: text
+
+     2   16.0355    0.2074    0.1454    0.4475 ^ u_xbar/xb_block[541]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     ...
+     5    6.1453    0.0170    0.0419    0.8533 v g_client[2].u_client_acc/place8491/Y (BUFx10_ASAP7_75t_L)
+    93   70.7390    0.0573    0.0399    0.8932 v g_client[2].u_client_acc/wire29053/Y (BUFx16f_ASAP7_75t_R)
+     1    0.7666    0.0214    0.1438    1.0370 v g_client[2].u_client_acc/_06668_/Y (AO21x1_ASAP7_75t_R)
+     ...
+                                        1.1593   data arrival time
+                                        0.0052   slack (MET)
+
 Three figures pass with little in hand, and each is listed as a weakness
 in the README. Setup at SS passes by 5.2 ps, on the ``stored[12]`` class
 of finding D28, which the reroute again moved by about 15 ps from the
