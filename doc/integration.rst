@@ -87,7 +87,8 @@ The mean insertion below is measured from each clock pin with no driving
 cell, as the hand-off constraints of the same corner carry it. The figures
 are written by ``make views`` to ``insertion_func_ss.rpt`` and its
 companions, and the framer-port figures come from the clock report of the
-final database.
+final database, which ``handoff/reports/`` holds for both corners beside
+the bus report.
 
 .. table:: Block insertion
 

@@ -17,7 +17,7 @@ COMMITTED := kavehlo_sar.lef kavehlo_sar_ss.lib kavehlo_sar_ff.lib \
 BUILT     := $(COMMITTED) kavehlo_sar.v kavehlo_sar.spef kavehlo_sar.gds \
              framer_ss.rpt framer_ff.rpt
 
-.PHONY: views handoff check-lef check-lef-faults pin-table integration integration-faults
+.PHONY: views handoff handoff-reports check-lef check-lef-faults pin-table integration integration-faults
 
 views: $(addprefix $(HANDOFF)/,$(BUILT)) check-lef
 
@@ -25,6 +25,15 @@ views: $(addprefix $(HANDOFF)/,$(BUILT)) check-lef
 handoff: views
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF)/,$(COMMITTED)) handoff/
+
+# Bus report (Gray buses and the bridge crossings from hclk) and clock
+# report (every framer-port register) of the layout, made again here so
+# that the copies come from the database that the views come from
+HANDOFF_REPORTS := buses_slow buses_fast clock_func_slow clock_func_fast
+
+handoff-reports: $(addprefix report-,$(HANDOFF_REPORTS))
+	mkdir -p handoff/reports
+	cp $(addprefix $(REPORTS)/,$(addsuffix .rpt,$(HANDOFF_REPORTS))) handoff/reports/
 
 # ============================================================================
 # Layout views
