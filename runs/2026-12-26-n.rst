@@ -260,7 +260,21 @@ The scan shift simulation of the netlist of ``6_eco`` passed (40 chains,
 simulation and the five long bench runs. ``make signoff`` ended with
 status 0 after 1 h 22 min.
 
-6. Open after this record
+6. Release run
+==============
+
+``signoff run --release`` ran at seven jobs from a clean clone of commit
+``030317f``, which holds ``runs/signoff.csv``, with the build folder of
+section 4, beside a CI run. It took 1 h 15 min and ended in SIGNOFF PASS,
+with 30 checks passed and the record check holding every one of its 17
+items within 2% of the recorded figures.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kavehlo_sar: 30 passed; not applicable: frozen, antenna, levels, faults
+
+7. Open after this record
 =========================
 
 * The three thin figures of section 4: setup at SS by 5.2 ps, clock-pin
