@@ -54,16 +54,14 @@ puts [format "%-32s %8s %10.1f" "macros" "" $macro_area]
 # Outline
 # ============================================================================
 
-# The core height is a multiple of 2.16 um, eight rows and 45 M4 tracks, so
-# macros flush with the north edge keep their pins on track.
-set utilization 0.53
+# The outline is frozen at RTL freeze and given as numbers, so a change of
+# the synthesized area never moves the die. It came from 53% starting
+# utilization at 1.4 to 1 on the RTL of that freeze. The core height is a
+# multiple of 2.16 um, eight rows and 45 M4 tracks, so macros flush with
+# the north edge keep their pins on track.
 set aspect      1.4
-set height_step 2.16
-set site_width  0.054
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$height_step * round(sqrt($core_area / $aspect) / $height_step)}]
-set core_width  [expr {$site_width * round($aspect * $core_height / $site_width)}]
+set core_width  266.112
+set core_height 190.080
 
 # The die margin keeps the die at the core's aspect ratio.
 set margin_y 2.16
