@@ -16,8 +16,8 @@ set starting_tolerance 1.0
 read_db $database
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-report_line "database     $database"
-report_line "floorplan    $floorplan"
+report_line "database     [report_path $database]"
+report_line "floorplan    [report_path $floorplan]"
 
 # Cell area in um2, macros and tap cells counted, fill and decap left out
 proc cell_area {block} {

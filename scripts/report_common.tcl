@@ -18,6 +18,16 @@ proc report_line {{text ""}} {
   }
 }
 
+# Files are named from the repository root, where make runs, so that a
+# report reads the same on every machine.
+proc report_path {path} {
+  set root [pwd]/
+  if {[string first $root $path] == 0} {
+    return [string range $path [string length $root] end]
+  }
+  return $path
+}
+
 proc report_miss {text} {
   lappend ::report_misses $text
 }

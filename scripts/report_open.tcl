@@ -20,8 +20,8 @@ if {[info exists ::env(SDC)]} {
   set constraints $::env(SDC)
 }
 
-report_line "database     $database"
-report_line "constraints  $constraints"
+report_line "database     [report_path $database]"
+report_line "constraints  [report_path $constraints]"
 report_line "corner       $corner"
 report_line "mode         $mode"
 
@@ -30,7 +30,7 @@ report_line "mode         $mode"
 if {$parasitics eq "placement"} {
   report_line "parasitics   placement estimates, dry run"
 } elseif {[file exists $parasitics]} {
-  report_line "parasitics   $parasitics"
+  report_line "parasitics   [report_path $parasitics]"
 } else {
   report_miss "no parasitics: $parasitics does not exist"
   report_end

@@ -8,7 +8,7 @@ set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(BUILD_DIR)/
 set limit [report_limit slvt 32.0]
 
 read_db $database
-report_line "database     $database"
+report_line "database     [report_path $database]"
 
 # ============================================================================
 # Count by threshold flavour
