@@ -40,6 +40,34 @@ if {$mode eq "func"} {
 }
 
 # ============================================================================
+# Hold margins by endpoint class
+# ============================================================================
+
+# The margin covers the hold slack that the placement estimates promise and
+# the extracted wires take away. make hold-margin measured it on the routed
+# block of runs 2026-12-26-l at FF, at the 99.9th percentile: 7.9 ps at
+# scan inputs, 14.3 ps at register data and 27.3 ps at SRAM pins (SS was
+# within 9.5 ps in every class). A scan hop runs between registers of one
+# clock leaf, so its wire and clock estimates err least. The SRAM pins
+# keep 15 ps here: at 28 ps the first trial of runs 2026-12-27-p put 2,776
+# buffers at SRAM pins, against about 1,600 in the whole release 1.0
+# block, and left SRAM write data 13.5 ps short of setup at SS. Their
+# tail is left to the global route stage's hold repair, which times them
+# on routed-wire estimates, and to the ECO stage, as in release 1.0, where
+# no SRAM pin was short of hold with extracted wires.
+set hold_margins {scan 9.0 register 15.0 sram 15.0}
+
+proc hold_class {pin} {
+  if {[string match */u_macro/* $pin]} {
+    return sram
+  }
+  if {[string match */SI $pin]} {
+    return scan
+  }
+  return register
+}
+
+# ============================================================================
 # Framer request registers
 # ============================================================================
 
@@ -49,7 +77,6 @@ if {$mode eq "func"} {
 # each request net ahead of its fan-out, as much as the hold need at FF
 # asks and the setup room of the register's paths at SS allows. An
 # endpoint still short after that is treated with the others below.
-set hold_margin  15.0
 set hold_buffer  [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0]
 # A BUFx2 hold buffer in a chain took 14.6 ps at FF (11.3 at least) and
 # 31.7 ps at SS on average in the repaired database of record
@@ -68,7 +95,7 @@ if {$mode eq "func"} {
     set inst  [sta::sta_to_db_inst $register]
     set hold  [get_property [lindex [find_timing_paths -from $register -path_delay min -corner fast] 0] slack]
     set setup [get_property [lindex [find_timing_paths -from $register -path_delay max -corner slow] 0] slack]
-    set need  [expr {int(ceil(($hold_margin - $hold) / [dict get $buffer_delay fast]))}]
+    set need  [expr {int(ceil(([dict get $hold_margins register] - $hold) / [dict get $buffer_delay fast]))}]
     set room  [expr {int(floor(($setup - 20.0) / (1.05 * [dict get $buffer_delay slow])))}]
     set count [expr {max(0, min(16, $need, $room))}]
 
@@ -105,15 +132,20 @@ if {$mode eq "func"} {
 # are treated so, because the func setup slack of a D pin is not loaded
 # there. Output ports and what remains are left to repair_timing. The
 # margin leaves room for the difference between placement estimates and
-# extracted wires.
+# extracted wires, by endpoint class.
 
+set largest_margin [tcl::mathfunc::max {*}[dict values $hold_margins]]
 set hold_need [dict create]
 foreach corner {fast slow} {
   foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 200000 \
-                  -endpoint_path_count 1 -slack_max $hold_margin] {
+                  -endpoint_path_count 1 -slack_max $largest_margin] {
     set pin  [get_full_name [get_property $path endpoint]]
-    set need [expr {int(ceil(($hold_margin - [get_property $path slack]) / [dict get $buffer_delay $corner]))}]
     if {[string first / $pin] < 0 || ($mode eq "shift" && ![string match */SI $pin])} {
+      continue
+    }
+    set margin [dict get $hold_margins [hold_class $pin]]
+    set need [expr {int(ceil(($margin - [get_property $path slack]) / [dict get $buffer_delay $corner]))}]
+    if {$need <= 0} {
       continue
     }
     if {![dict exists $hold_need $pin] || [dict get $hold_need $pin] < $need} {
@@ -148,8 +180,13 @@ foreach item $hold_plan {
   }
 }
 puts "hold buffers at endpoints in $mode mode: $hold_buffers at [llength $hold_plan] of [dict size $hold_need] endpoints"
+set class_buffers {scan 0 register 0 sram 0}
+foreach item $hold_plan {
+  dict incr class_buffers [hold_class [get_full_name [lindex $item 0]]] [lindex $item 1]
+}
+puts "hold buffers by class in $mode mode: $class_buffers"
 
-# Scan outputs
+# Scan ports
 # A chain that ends on a framer-port register, on the early branch, leaves
 # its scan output short of hold in shift mode (scan_out[34] of runs
 # 2026-12-26-k, -5.6 ps at FF with extracted wires; design review, finding
@@ -160,48 +197,63 @@ puts "hold buffers at endpoints in $mode mode: $hold_buffers at [llength $hold_p
 # driver, one at a time and timed again after each, until a margin of 40 ps
 # holds at both corners, up to eight. A scan output has no func path and
 # 5 ns of shift setup room, so the delay costs nothing there.
-proc port_hold_slack {port} {
+# A scan input is timed from the same mean arrival into the first register
+# of its chain, and scan_in[26] held only 2.2 ps at FF in the sign-off run
+# of runs 2026-12-26-n (finding E4). Its net gets the same treatment, with
+# the cells beside its load, because scan_in is held at 0 in func mode and
+# the shift setup room is as large.
+proc port_hold_slack {port direction} {
   set slack 1e9
   foreach corner {fast slow} {
-    set path [lindex [find_timing_paths -path_delay min -corner $corner -to $port] 0]
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -$direction $port] 0]
     if {$path eq ""} {
-      utl::error FLW 112 "no shift-mode hold path to [get_full_name $port] at $corner"
+      utl::error FLW 112 "no shift-mode hold path $direction [get_full_name $port] at $corner"
     }
     set slack [expr {min($slack, [get_property $path slack])}]
   }
   return $slack
 }
-set scan_out_margin 40.0
+
+# The cell beside a scan output's net goes at its driver and the one on a
+# scan input's net at its load. Either net must hold that one cell alone.
+proc port_net_cell {name} {
+  set db_net [[$::block findBTerm $name] getNet]
+  set cells {}
+  foreach iterm [$db_net getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  if {[llength $cells] != 1} {
+    utl::error FLW 113 "$name: its net [$db_net getName] has [llength $cells] cells, which a delay cell would slow or miss"
+  }
+  return [list $db_net [lindex $cells 0]]
+}
+
+set scan_port_margin 40.0
 if {$mode eq "shift"} {
   set port_buffers 0
-  foreach port [get_ports scan_out*] {
-    set name  [get_full_name $port]
-    set slack [port_hold_slack $port]
-    if {$slack >= $scan_out_margin} {
-      continue
-    }
-    set steps [format %.1f $slack]
-    for {set step 0} {$step < 8 && $slack < $scan_out_margin} {incr step} {
-      set db_net [[$block findBTerm $name] getNet]
-      set driver {}
-      foreach iterm [$db_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          utl::error FLW 113 "$name: its net [$db_net getName] has other loads, which a delay cell would slow"
-        }
-        set driver [$iterm getInst]
+  foreach {pattern direction} {scan_out* to scan_in* from} {
+    foreach port [get_ports $pattern] {
+      set name  [get_full_name $port]
+      set slack [port_hold_slack $port $direction]
+      if {$slack >= $scan_port_margin} {
+        continue
       }
-      lassign [$driver getLocation] x y
-      incr port_buffers
-      insert_buffer -buffer_cell $hold_buffer -net [sta::find_net [$db_net getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name hold_port_$port_buffers -net_name hold_port_net_$port_buffers
-      estimate_parasitics -placement
-      set slack [port_hold_slack $port]
-      append steps [format " %.1f" $slack]
+      set steps [format %.1f $slack]
+      for {set step 0} {$step < 8 && $slack < $scan_port_margin} {incr step} {
+        lassign [port_net_cell $name] db_net cell
+        lassign [$cell getLocation] x y
+        incr port_buffers
+        insert_buffer -buffer_cell $hold_buffer -net [sta::find_net [$db_net getName]] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name hold_port_$port_buffers -net_name hold_port_net_$port_buffers
+        estimate_parasitics -placement
+        set slack [port_hold_slack $port $direction]
+        append steps [format " %.1f" $slack]
+      }
+      puts "$name: hold slack (ps) at each buffer: $steps"
     }
-    puts "$name: hold slack (ps) at each buffer: $steps"
   }
-  puts "hold buffers at scan outputs: $port_buffers"
+  puts "hold buffers at scan ports: $port_buffers"
 }
 detailed_placement
 estimate_parasitics -placement
@@ -215,7 +267,11 @@ estimate_parasitics -placement
 if {$mode eq "shift"} {
   set_false_path -hold -to [get_ports {fr_ready fr_rsp_*}]
 }
-repair_timing -hold -hold_margin $hold_margin
+# The last repair takes the scan inputs' margin, the smallest, so that it
+# pads no scan hop past its class. Endpoints of the larger classes that
+# the planned buffers left short are within the global route stage's and
+# the ECO stage's hold repair.
+repair_timing -hold -hold_margin [dict get $hold_margins scan]
 set cells_repair [llength [$block getInsts]]
 
 detailed_placement

@@ -6,7 +6,7 @@ source [file dirname [info script]]/report_common.tcl
 
 set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(BUILD_DIR)/6_final.odb"}]
 read_db $database
-report_line "database     $database"
+report_line "database     [report_path $database]"
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -14,6 +14,7 @@ set dbu   [$block getDefUnits]
 # Names given by the stages
 #   hold_request_N          repair, once on each framer request net
 #   hold_func_N, _shift_N   repair, at the endpoint in that mode
+#   hold_port_N             repair in shift mode, on a scan port's net
 #   holdN                   repair_timing -hold, repair or global route
 #   eco_hold_N              the timing ECO
 proc stage_of {name} {
@@ -22,6 +23,7 @@ proc stage_of {name} {
     {^hold_request_\d+$}  request
     {^hold_func_\d+$}     repair_func
     {^hold_shift_\d+$}    repair_shift
+    {^hold_port_\d+$}     scan_port
     {^hold\d+$}           repair_timing
     {^eco_hold_\d+$}      eco
   } {
@@ -88,7 +90,7 @@ proc classes_behind {inst} {
 # ============================================================================
 
 set class_order {scan_input register_data sram_pin output_port logic mixed}
-set stage_order {request repair_func repair_shift repair_timing eco}
+set stage_order {request repair_func repair_shift scan_port repair_timing eco}
 set total_count 0
 set total_area  0.0
 array set count {}
