@@ -134,3 +134,48 @@ case-unrouted: $(PLACED_ODB)
 # The placed database, before any repair, holds no hold buffer.
 case-hold-buffers: $(PLACED_ODB)
 	$(call expect_failure,hold-buffers,ODB=$(abspath $(PLACED_ODB)) $(OPENROAD) scripts/hold_buffers.tcl,MISS no hold buffer)
+
+# ============================================================================
+# Estimates against extraction
+# ============================================================================
+
+# Global route estimates against OpenRCX net by net, and the clock gate
+# load slew of the tree stage's estimate against extraction. Both read
+# the databases as they stand and never build them, because a changed
+# stamp would start the route stages again.
+GRT_ODB    ?= $(BUILD)/7_grt.odb
+FINAL_ODB  ?= $(BUILD)/6_final.odb
+FINAL_SPEF ?= $(BUILD)/6_final.spef
+
+.PHONY: rc-correlation gate-slew-correlation correlation-cases case-rc-guides case-rc-table case-gate-spef
+
+rc-correlation:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@rm -f $(REPORTS)/rc_correlation.rpt
+	RC_SIDE=estimate GRT_ODB=$(abspath $(GRT_ODB)) RC_TABLE=$(abspath $(REPORTS))/rc_estimate.txt \
+	  $(OPENROAD) -log $(LOGS)/rc_estimate.log scripts/rc_correlation.tcl
+	RC_SIDE=extracted ODB=$(abspath $(FINAL_ODB)) SPEF=$(abspath $(FINAL_SPEF)) RC_TABLE=$(abspath $(REPORTS))/rc_extracted.txt \
+	  $(OPENROAD) -log $(LOGS)/rc_extracted.log scripts/rc_correlation.tcl
+	REPORT=$(abspath $(REPORTS))/rc_correlation.rpt python3 scripts/rc_correlation.py \
+	  $(REPORTS)/rc_estimate.txt $(REPORTS)/rc_extracted.txt $(REPORTS)/rc_nets.txt
+
+gate-slew-correlation:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@rm -f $(REPORTS)/gate_slew_correlation.rpt
+	ODB=$(abspath $(FINAL_ODB)) SPEF=$(abspath $(FINAL_SPEF)) REPORT=$(abspath $(REPORTS))/gate_slew_correlation.rpt \
+	  $(OPENROAD) -log $(LOGS)/gate_slew_correlation.log scripts/gate_slew_correlation.tcl
+
+# Bad inputs: the placed database has no route guides, a side table
+# without its header line, and a missing SPEF
+correlation-cases: case-rc-guides case-rc-table case-gate-spef
+
+case-rc-guides:
+	$(call expect_failure,rc-guides,RC_SIDE=estimate GRT_ODB=$(abspath $(PLACED_ODB)) RC_TABLE=$(CASE_DIR)/rc_estimate.txt $(OPENROAD) scripts/rc_correlation.tcl,have no route guides)
+
+case-rc-table:
+	@mkdir -p $(CASES)
+	@printf 'net\tu_a/n1\n' > $(CASES)/rc_headless.txt
+	$(call expect_failure,rc-table,REPORT=$(CASE_DIR)/rc_correlation.rpt python3 scripts/rc_correlation.py $(CASES)/rc_headless.txt $(CASES)/rc_headless.txt $(CASES)/rc_nets.txt,not an estimate table)
+
+case-gate-spef:
+	$(call expect_failure,gate-spef,ODB=$(abspath $(FINAL_ODB)) SPEF=$(CASE_DIR)/missing.spef REPORT=$(CASE_DIR)/gate_slew_correlation.rpt $(OPENROAD) scripts/gate_slew_correlation.tcl,missing.spef does not exist)
