@@ -416,3 +416,59 @@ The fifth layout (runs 2026-12-26-l) gave the findings below.
      - Serious
      - The cause was read on record l's ``6_final`` with its SPEF: 24 clock gates had a load over 64 ps at SS, 12 of them ``ICGx4`` clones with 17 or 18 registers (client 0's bank 0 rows and payload buffer entries, 28.6 to 30.8 units of the sizing rule of finding D16, inside the 32 that it gives an ``ICGx4``) and 9 ``ICGx1`` to ``ICGx2`` payload entry clones with two to nine registers over 24 to 39 um. The worst, ``g_row[7].u_gate/u_icg_clone2``, drove 17 registers over 20 x 19 um with 13.6 fF of wire (21.5 fF in all) to 83.9 ps at SS. The rule's ``ICGx4`` and ``ICGx5`` steps were scaled from ``ICGx3`` by drive and hold too much wire, and its wire term undercounts a few registers spread wide. The ECO stage now sizes each gate with a load over 64 ps at SS one step at a time on the extracted wire (``ICGx1`` to ``ICGx5``, then ``ICGx6p67DC`` and ``ICGx8DC``, whose clock pin load is 5.9 fF against 2.2 fF), which keeps about 7 ps of the TT limit at the lowest ratio seen (1.20). The tree stage's rule itself is unchanged in this layout, since a change there rebuilds it from the tree stage.
      - Sign-off run of record l; ``signoff run --only clocks`` of record l with the pending row: OPEN, both items listed; ECO repair session of record m: 24 gates sized up, every one at or under 64 ps at SS (63.7 ps the highest); sign-off run of record m: 54.4 ps at TT at the worst clock pin; sign-off run of record n (bound 60 ps at SS, 81 gates sized): 59.7 ps at TT at the worst clock pin, behind a payload entry gate whose load the reroute took from 52.0 to 71.3 ps at SS
+
+The review of release 1.0 (commit ``030317f``) read its README, release
+notes, run records, constraints, floorplan and repair stages, hand-off
+reports and layout picture, and rebuilt the release once from a clean
+clone with ``make signoff``. Its findings are below. They are taken up
+together in release 1.1, on the frozen RTL, outline and targets.
+
+.. list-table:: Review of release 1.0
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Hold is bought with 14,820 ``BUFx2`` cells (13.1% of the instances without fill and taps, 1,080.7 um2), 9,802 of them at scan inputs, where each chain already hops between registers of one clock leaf. The repair stage pads every endpoint to a flat 15 ps over the 10 ps hold uncertainty, while the placement estimate errs by about 8 to 9 ps at scan inputs and 27 to 38 ps at SRAM pins at the 99.9th percentile at FF (finding D11). A scan-input buffer sits on a functional ``QN`` net and switches with the data in func mode too.
+     - Serious
+     - The repair stage pads each endpoint to the margin of its class, from ``make hold-margin`` on the routed block of record l at FF: 9 ps at scan inputs (7.9 ps measured), 15 ps at register data and clock gate enables (14.3 ps) and 28 ps at SRAM pins (27.3 ps). Its last ``repair_timing -hold`` takes the smallest margin, and the global route stage's hold repair and the ECO stage catch the tail (``flow/repair.tcl``).
+     - Hold buffers by class, cell area and workload power of release 1.0 and of the 1.1 build; repair and global route stages of record p against record l
+   * - E2
+     - Setup passes by 5.2 ps in the sign-off run only because the ECO stage repairs to 20 ps above zero and its reroute takes about 15 ps back (finding D28). Global route estimates long nets up to 1.5 times faster than extraction (D27, D28), so its repair misses them, and ``place8491`` with 97 loads reaches the ECO stage.
+     - Serious
+     - The estimate of global route is measured against OpenRCX on this block by layer, net length and fan-out (``make rc-correlation``) and the global route stage's layer resistance and capacitance are set from that measurement. At placement, a net of more than 32 loads over more than 30 um of half-perimeter is split into groups of at most 24 loads, each driven by a copy of the driver (``flow/place_detail.tcl``). Target: +10 ps or more at SS in func in the sign-off run.
+     - Record o (measurement on the release rebuild); global route of record p, its setup against the extracted figure; sign-off run of release 1.1
+   * - E3
+     - Clock-pin slew at TT is 59.7 ps against the limit of 60 ps, after the ECO stage sized 81 gates. The tree stage's sizing rule, on register count and wire span (finding D29), is unchanged.
+     - Serious
+     - The tree stage sizes each clock gate on the gate ladder until the worst slew at its loads, estimated after the tree is built and scaled by the extracted-to-estimated ratio measured on the release rebuild (``make gate-slew-correlation``), is within the target at SS (``flow/cts.tcl``). Target: 55 ps or less at TT in the sign-off run, and no gate sized by the ECO stage.
+     - Record o (ratio); tree stage of record p; ECO stage and sign-off run of release 1.1
+   * - E4
+     - Shift hold passes by 2.2 ps at FF at ``scan_in[26]``. The scan outputs' nets get delay at the repair stage (finding D24), the scan inputs' nets do not.
+     - Minor
+     - The shift-mode repair gives each scan input's own net ``BUFx2`` cells beside its load, one at a time and timed after each, until 40 ps of hold margin holds at both corners, as for the scan outputs (``flow/repair.tcl``). Target: +5 ps or more at FF at every scan port.
+     - Shift repair of record p; sign-off run of release 1.1
+   * - E5
+     - The floorplan derives the outline from the synthesized area on every run, so any change of that area moves the frozen die.
+     - Minor
+     - The floorplan takes the frozen core (266.112 x 190.080 um) and die (272.160 x 194.400 um) as numbers (``flow/floorplan.tcl``), and the limits hold the die area to 52,908 um2 as a goal. On the frozen RTL the floorplan database is equal to that of the release, DEF for DEF.
+     - Floorplan of record p; goals check of the sign-off run
+   * - E6
+     - The hand-off reports name the database, constraints and parasitics by the building machine's absolute paths.
+     - Minor
+     - The reports name every file relative to the repository root (``scripts/report_common.tcl``).
+     - ``make handoff-reports`` of release 1.1
+   * - E7
+     - CI takes 41 min from a clean clone against the aim of 20 (mutants about 9 min, synthesis and placement most of the rest).
+     - Minor
+     - The time of each part of ``make ci`` is measured and the independent parts run side by side, with no check dropped.
+     - ``.ci/run`` timed from a clean clone
+   * - E8
+     - ``make signoff`` from a clean clone of ``c2a021b`` rebuilt every stage of records l and n with their figures, and the seven committed views equalled the rebuilt ones. Release 1.1 must keep that property.
+     - Minor
+     - Every stage of 1.1 runs at its fixed thread count from committed files, and the README gives the time of a clean ``make signoff`` (about 7.5 hours here, the views and sign-off run at ``THREADS=8``).
+     - Record o (the rebuild through the detailed route); the release run of 1.1
