@@ -32,6 +32,7 @@ export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
 export TMPDIR    := /tmp
 
 RTL    := $(sort $(wildcard rtl/*.sv))
+BENCH_MODELS := $(wildcard rtl/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv
 LIBS   := $(BUILD)/lib/libraries.txt
 COMMON := flow/open.tcl flow/libraries.tcl constraints/func.sdc $(BUILD)/vars.tcl $(LIBS)
 
@@ -150,6 +151,9 @@ scanshift-final: $(BUILD)/$(LAYOUT).odb
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
+# The case benches build with every core. The flow stages keep THREADS.
+CI_JOBS ?= $(shell nproc)
+
 .PHONY: ci ci-bench ci-early model image
 
 ci: ci-bench bench-cases lib-cases router-cases xcheck ci-flow check-floorplan scanshift ci-early
@@ -159,13 +163,20 @@ ci-bench:
 
 # Bench runs that must fail: a core clock slower than the lanes, a long run
 # that does not end in BENCH PASS, insertion at any accumulator level, and
-# gathered framer reads outside the request rule. Both scripts run even
-# when the first fails.
+# gathered framer reads outside the request rule. Both scripts run the one
+# plain bench built here, and both run even when the first fails.
+CASE_BENCH_DIR := build/tb/cases
+CASE_BENCH     := $(CASE_BENCH_DIR)/obj/bench
+
+$(CASE_BENCH): design.json $(RTL) $(BENCH_MODELS) model/kavehlo_sar_model.sv tb/kavehlo_sar_tb.sv \
+               tests/cases/bench_build.sh
+	CI_JOBS=$(CI_JOBS) sh tests/cases/bench_build.sh $(CASE_BENCH_DIR) tb/kavehlo_sar_tb.sv
+
 .PHONY: bench-cases
-bench-cases:
+bench-cases: $(CASE_BENCH)
 	@status=0; \
-	sh tests/cases/bench_bad_inputs.sh || status=1; \
-	sh tests/cases/framer_rule.sh || status=1; \
+	CI_JOBS=$(CI_JOBS) BINARY=$(CASE_BENCH) sh tests/cases/bench_bad_inputs.sh || status=1; \
+	BINARY=$(CASE_BENCH) sh tests/cases/framer_rule.sh || status=1; \
 	exit $$status
 
 # The run-time library copies refuse a gate without its condition, a file
@@ -208,8 +219,8 @@ image: $(BUILD)/$(IMAGE_STAGE).odb
 # bench run for each mutant
 LONG_RUNS   := overhead_frames marker_misses frame_crc calendar_vote saturation
 LONG_DIR    := build/tb/long_runs
+LONG_BENCH  := $(LONG_DIR)/obj/bench
 BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_MODELS = $(wildcard rtl/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv
 
 $(LONG_DIR)/obj/bench: design.json $(RTL) $(BENCH_MODELS) model/kavehlo_sar_model.sv tb/kavehlo_sar_tb.sv
 	@mkdir -p $(LONG_DIR)
@@ -222,11 +233,11 @@ $(LONG_DIR)/obj/bench: design.json $(RTL) $(BENCH_MODELS) model/kavehlo_sar_mode
 # A run passes when its last line before Verilator's own report is BENCH
 # PASS and no line reports a failure. Every run is made before the verdict.
 .PHONY: long-runs
-long-runs: $(LONG_DIR)/obj/bench
+long-runs: $(LONG_BENCH)
 	@status=0; \
 	for run in $(LONG_RUNS); do \
 	  log=$(LONG_DIR)/$$run.log; \
-	  $(LONG_DIR)/obj/bench +verilator+seed+1 +test=$$run +period_ns=0.96 > $$log 2>&1; \
+	  $(LONG_BENCH) +verilator+seed+1 +test=$$run +period_ns=0.96 > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
 	    echo "PASS  $$run"; \

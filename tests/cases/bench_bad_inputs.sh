@@ -3,21 +3,20 @@
 # bench_bad_inputs.sh : bench runs that must fail
 # ----------------------------------------------------------------------------
 
-# Run from the repository root.
+# Run from the repository root. BINARY names a bench already built from
+# tb/kavehlo_sar_tb.sv, in place of a build of its own.
 set -e
 work=${WORK_DIR:-build/tb/bad_inputs}
 mkdir -p $work
 
 # Bench build
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
-  --top-module kavehlo_sar_tb -Mdir $work/obj -o bench \
-  rtl/macros/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv $files \
-  model/kavehlo_sar_model.sv tb/kavehlo_sar_tb.sv > $work/build.log 2>&1
+if [ -z "$BINARY" ]; then
+  sh tests/cases/bench_build.sh $work tb/kavehlo_sar_tb.sv
+  BINARY=$work/obj/bench
+fi
 
 # A core clock slower than the lanes breaks the elastic buffer premise
-$work/obj/bench +test=workload +period_ns=1.5 > $work/slow_core.log 2>&1 || true
+$BINARY +test=workload +period_ns=1.5 > $work/slow_core.log 2>&1 || true
 if grep -q 'not above the core period' $work/slow_core.log; then
   echo "PASS slow core clock fails the lane rate assertion"
 else
@@ -27,7 +26,7 @@ fi
 
 # make long-runs on the same bench, with a run name that the bench does not
 # know, so the run ends in BENCH FAIL
-if ${MAKE:-make} --no-print-directory long-runs LONG_DIR=$work LONG_RUNS=no_such_run \
+if ${MAKE:-make} --no-print-directory long-runs LONG_DIR=$work LONG_BENCH=$BINARY LONG_RUNS=no_such_run \
      > $work/long_runs.log 2>&1; then
   echo "FAIL long-runs passed a run that failed"
   exit 1
@@ -45,13 +44,9 @@ fi
 sed 's|^endmodule|  initial force dut.u_rate_adapt.insert_enable = '"'"'1;\nendmodule|' \
   tb/kavehlo_sar_tb.sv > $work/forced_insert_tb.sv
 grep -q 'force dut.u_rate_adapt.insert_enable' $work/forced_insert_tb.sv
-verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
-  --top-module kavehlo_sar_tb -Mdir $work/obj_forced -o bench \
-  rtl/macros/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv $files \
-  model/kavehlo_sar_model.sv $work/forced_insert_tb.sv > $work/build_forced.log 2>&1 || {
+sh tests/cases/bench_build.sh $work/forced $work/forced_insert_tb.sv || {
   echo "FAIL forced-insertion bench does not build"; exit 1; }
-$work/obj_forced/bench +test=single_client > $work/forced_insert.log 2>&1 || true
+$work/forced/obj/bench +test=single_client > $work/forced_insert.log 2>&1 || true
 if grep -q 'client_acc.sv.*Assertion failed\|Assertion failed.*client_acc' $work/forced_insert.log; then
   echo "PASS insertion at any level fails the accumulator room assertion"
 else

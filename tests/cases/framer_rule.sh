@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 # Run from the repository root. BENCH and WORK may name another testbench
-# file and build folder.
+# file and build folder, and BINARY a bench already built from BENCH.
 set -e
 bench=${BENCH:-tb/kavehlo_sar_tb.sv}
 work=${WORK:-build/tb/framer_rule}
@@ -17,17 +17,15 @@ if ! grep -q 'check_request_rule' $bench; then
 fi
 
 # Bench build
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
-  --top-module kavehlo_sar_tb -Mdir $work/obj -o bench \
-  rtl/macros/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv $files \
-  model/kavehlo_sar_model.sv $bench > $work/build.log 2>&1 || {
-  echo "FAIL bench does not build"; exit 1; }
+if [ -z "$BINARY" ]; then
+  sh tests/cases/bench_build.sh $work $bench || {
+    echo "FAIL bench does not build"; exit 1; }
+  BINARY=$work/obj/bench
+fi
 
 # Reads gathered to 8 words of credit with a slack of 12 lost blocks on this
 # calendar, and must now fail the rule check
-$work/obj/bench +test=write_queue +calendar=$calendar +gather=8 +slack=12 \
+$BINARY +test=write_queue +calendar=$calendar +gather=8 +slack=12 \
   > $work/gathered.log 2>&1 || true
 if grep -q 'Assertion failed.*strayed' $work/gathered.log; then
   echo "PASS gathered reads fail the request rule assertion"
@@ -37,7 +35,7 @@ else
 fi
 
 # Inside the rule the same calendar loses nothing
-$work/obj/bench +test=write_queue +calendar=$calendar > $work/inside.log 2>&1 || true
+$BINARY +test=write_queue +calendar=$calendar > $work/inside.log 2>&1 || true
 if grep -v '^- ' $work/inside.log | tail -n 1 | grep -q '^BENCH PASS' &&
    ! grep -q '%Error\|BENCH FAIL' $work/inside.log; then
   echo "PASS gathered reads inside the rule lose nothing"
