@@ -20,7 +20,10 @@ LAYOUT   := 6_eco
 # make's command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially even under make -j. Its rule for 1_2_yosys.v and
+# 1_2_yosys.sdc names two targets, so a parallel make starts Yosys twice
+# on the same files.
+ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS) \
             NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 OPENROAD  = openroad -threads $(THREADS) -no_splash -exit
@@ -151,15 +154,19 @@ scanshift-final: $(BUILD)/$(LAYOUT).odb
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
-# The case benches build with every core. The flow stages keep THREADS.
-CI_JOBS ?= $(shell nproc)
+# The CI-only runs of signoff and the case benches take every core, since
+# no result of theirs depends on the count. The flow stages keep THREADS.
+CI_JOBS    ?= $(shell nproc)
+CI_SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(CI_JOBS)
 
 .PHONY: ci ci-bench ci-early model image
 
-ci: ci-bench bench-cases lib-cases router-cases xcheck ci-flow check-floorplan scanshift ci-early
+# .ci/run makes these with -j and -k. The flow through placement is the
+# longest chain, so its targets come first and start first.
+ci: ci-flow check-floorplan scanshift ci-early ci-bench bench-cases lib-cases router-cases xcheck
 
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Bench runs that must fail: a core clock slower than the lanes, a long run
 # that does not end in BENCH PASS, insertion at any accumulator level, and
@@ -192,7 +199,7 @@ router-cases:
 	bash tests/cases/router_report.sh
 
 ci-early: $(BUILD)/4_stitch.odb
-	$(SIGNOFF) --early $(BUILD)/4_stitch.odb
+	$(CI_SIGNOFF) --early $(BUILD)/4_stitch.odb
 
 # Accumulator and queue depth search, outside CI. The case loop sits in an
 # initial block, which Verilator builds with OPT_SLOW, so both levels are set.
