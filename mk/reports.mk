@@ -89,9 +89,9 @@ endef
 
 CASE_DIR = $(abspath $(CASES))
 
-.PHONY: case-hold-margin case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted case-hold-buffers
+.PHONY: case-hold-margin case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted case-hold-buffers case-hold-power
 
-reports-cases: case-hold-margin case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted case-hold-buffers
+reports-cases: case-hold-margin case-no-spef case-limits case-clock-cut case-clock-slew case-bus-cut case-slvt case-outline case-unrouted case-hold-buffers case-hold-power
 
 # A slack list without its header, as a truncated file would be
 case-hold-margin:
@@ -134,6 +134,10 @@ case-unrouted: $(PLACED_ODB)
 # The placed database, before any repair, holds no hold buffer.
 case-hold-buffers: $(PLACED_ODB)
 	$(call expect_failure,hold-buffers,ODB=$(abspath $(PLACED_ODB)) $(OPENROAD) scripts/hold_buffers.tcl,MISS no hold buffer)
+
+# Power figures of a sign-off run that does not exist
+case-hold-power: $(REPORT_ODB)
+	$(call expect_failure,hold-power,ODB=$(abspath $(REPORT_ODB)) POWER_REPORT=$(CASE_DIR)/missing.json $(OPENROAD) scripts/hold_buffers.tcl,no power figures)
 
 # ============================================================================
 # Estimates against extraction

@@ -166,4 +166,79 @@ foreach inst [$block getInsts] {
 }
 report_line [format "hold buffers %d, %.1f um2, %.1f%% of %d instances without fill and taps" \
   $total_count $total_area [expr {100.0 * $total_count / $counted}] $counted]
+
+# ============================================================================
+# Workload power
+# ============================================================================
+
+# POWER_REPORT names the report.json of a sign-off run on this database.
+# Its power/instances.tsv gives each instance's power on the workload, and
+# power_mw the block's, SRAM figures included.
+if {[info exists ::env(POWER_REPORT)]} {
+  package require json
+  set report_file $::env(POWER_REPORT)
+  set table_file  [file dirname $report_file]/power/instances.tsv
+  foreach file [list $report_file $table_file] {
+    if {![file isfile $file]} {
+      report_miss "no power figures: [report_path $file] does not exist"
+      report_end
+    }
+  }
+  set stream [open $report_file]
+  set figures [dict get [json::json2dict [read $stream]] figures]
+  close $stream
+  if {![dict exists $figures power_mw]} {
+    report_miss "[report_path $report_file] has no power_mw figure"
+    report_end
+  }
+  set block_mw [dict get $figures power_mw]
+
+  set stream [open $table_file]
+  if {[gets $stream] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    report_miss "[report_path $table_file]: header not understood"
+    report_end
+  }
+  set instance_power {}
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      report_miss "[report_path $table_file]: line not understood: $line"
+      report_end
+    }
+    dict set instance_power [lindex $fields 0] [lindex $fields 5]
+  }
+  close $stream
+
+  array set power {}
+  set hold_mw 0.0
+  foreach inst [$block getInsts] {
+    if {[stage_of [$inst getName]] eq ""} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $instance_power $name]} {
+      report_miss "hold buffer $name has no power in [report_path $table_file]"
+      continue
+    }
+    set classes [classes_behind $inst]
+    set class [expr {[llength $classes] == 1 ? [lindex $classes 0] : "mixed"}]
+    set milliwatts [expr {1e3 * [dict get $instance_power $name]}]
+    if {![info exists power($class)]} {
+      set power($class) 0.0
+    }
+    set power($class) [expr {$power($class) + $milliwatts}]
+    set hold_mw [expr {$hold_mw + $milliwatts}]
+  }
+  report_line
+  report_line "Workload power of the hold buffers by class, from [report_path $report_file]."
+  report_line
+  report_line [format "%-14s %10s %8s" class mW share]
+  foreach class [concat $class_order] {
+    if {[info exists power($class)]} {
+      report_line [format "%-14s %10.3f %7.2f%%" $class $power($class) [expr {100 * $power($class) / $block_mw}]]
+    }
+  }
+  report_line [format "%-14s %10.3f %7.2f%%" all $hold_mw [expr {100 * $hold_mw / $block_mw}]]
+  report_line [format "block          %10.3f" $block_mw]
+}
 report_end
