@@ -210,7 +210,117 @@ set_case_analysis 0 [get_ports {test_mode scan_en scan_in*}]
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup -repair_tns 100
+# ============================================================================
+# Fan-out of long nets
+# ============================================================================
+
+# Global route estimates a net of many loads faster than extraction finds
+# it, so its repair misses it: in runs 2026-12-26-l place8491, a BUFx10 in
+# client 2's accumulator, drove 97 loads over 74 fF and reached its far
+# load 171.6 ps after its output (design review, finding D28), though the
+# loads lay within 22.9 x 11.1 um at placement. A net of more than 32
+# loads whose half-perimeter exceeds 30 um is split by placement into
+# groups of at most 24 loads within 24 um, and each group beyond the first
+# gets a copy of the driver at its centre, fed from the driver's own
+# inputs, so the path gains no stage.
+set fanout_bound 32
+set span_bound   [expr {30 * $dbu}]
+set group_size   24
+set group_extent [expr {24 * $dbu}]
+
+proc extent {loads index} {
+  set values [lmap load $loads {lindex $load $index}]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc split_loads {loads} {
+  set width  [extent $loads 1]
+  set height [extent $loads 2]
+  if {[llength $loads] == 1
+      || ([llength $loads] <= $::group_size && max($width, $height) <= $::group_extent)} {
+    return [list $loads]
+  }
+  set index  [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]]
+}
+
+# A net of more than the bound's loads over more than its span, as
+# {driver loads}, or an empty list. Gated clock nets get their tree at the
+# tree stage.
+proc long_net {net} {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    return {}
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] <= $::fanout_bound
+      || [string match ICG* [[[$driver getInst] getMaster] getName]]
+      || [extent $loads 1] + [extent $loads 2] <= $::span_bound} {
+    return {}
+  }
+  return [list $driver $loads]
+}
+
+set long_nets {}
+foreach net [$block getNets] {
+  set found [long_net $net]
+  if {![llength $found]} {
+    continue
+  }
+  lassign $found driver loads
+  set master [[$driver getInst] getMaster]
+  if {[$master isSequential] || [llength [lmap term [$master getMTerms] {
+        expr {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "OUTPUT" ? $term : [continue]}}]] != 1} {
+    utl::warn FLW 31 "[$net getName]: [llength $loads] loads, driver [$master getName] is not a single-output gate, left whole"
+    continue
+  }
+  lappend long_nets [list $net $driver $loads]
+}
+
+set copies 0
+foreach item $long_nets {
+  lassign $item net driver loads
+  set inst   [$driver getInst]
+  set groups [split_loads $loads]
+  foreach group [lrange $groups 1 end] {
+    incr copies
+    set copy     [odb::dbInst_create $block [$inst getMaster] fanout_$copies]
+    set copy_net [odb::dbNet_create $block fanout_${copies}_net]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "long nets of more than $fanout_bound loads split: [llength $long_nets], driver copies: $copies"
+detailed_placement
+estimate_parasitics -placement
+
+# Buffer removal is left out, so that timing repair keeps the split nets.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement
 
 # Legalization stretches some scan nets past the slew limit again.
@@ -228,6 +338,13 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_design_area
+set wide_nets 0
+foreach net [$block getNets] {
+  if {[llength [long_net $net]]} {
+    incr wide_nets
+  }
+}
+puts "nets of more than $fanout_bound loads over more than 30 um of half-perimeter left: $wide_nets"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_tns -digits 1
 report_wns -digits 1
