@@ -338,48 +338,6 @@ foreach inst [$block getInsts] {
 }
 puts "buffers above leaf groups moved to the centre of their loads: $moved_feeders"
 
-# Gates are sized by their registers and their wire once the tree is
-# built. In record i, the routed clock-pin slew at SS behind each gate
-# followed about k * (n + w / 3), with n registers and w um of
-# half-perimeter around the gate and its registers (ICGx1 5.5, ICGx2 3.6
-# and ICGx3 3.3 ps a unit, less an offset), and gates sized by register
-# count alone left 182 clock pins over the 60 ps limit at TT (SS is 1.24
-# to 1.48 times TT there): four registers 30 um apart behind an ICGx1,
-# eight over 40 um behind an ICGx2. Each size takes the load that keeps
-# the routed slew near 65 ps at SS; ICGx4 and ICGx5 are scaled from
-# ICGx3 by drive. Sized so before the tree builder, the same gates gave a
-# core tree 35 ps later (387.8 ps against 352.1 ps at its latest sink at
-# SS, placement estimates, same placed database), so the builder sees the
-# count-based sizes, and the gates grow here. Every size has the same
-# clock pin load (2.2 fF at SS), so the tree above is unchanged.
-set gate_growth {}
-foreach inst [$block getInsts] {
-  if {![regexp {^ICGx(\d)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set points [list [list $inst $x $y]]
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend points [list $iterm $x $y]
-      incr count
-    }
-  }
-  set units [expr {$count + ([extent $points 1] + [extent $points 2]) / (3.0 * $dbu)}]
-  set need  [expr {$units <= 10 ? 1 : ($units <= 18 ? 2 : ($units <= 24 ? 3 : ($units <= 32 ? 4 : 5)))}]
-  if {$need > $size} {
-    $inst swapMaster [$db findMaster ICGx${need}_ASAP7_75t_SL]
-    dict incr gate_growth "ICGx$size to ICGx$need"
-  }
-}
-puts "clock gates sized up for their load and wire: [expr {[llength $gate_growth] ? $gate_growth : 0}]"
-
 # The port's own driver would see every branch of the tree. A strong
 # buffer beside each clock pin takes them over and keeps the edge sharp.
 set root_master [$db findMaster BUFx24_ASAP7_75t_SL]
@@ -402,6 +360,65 @@ set core_net [[$block findBTerm core_clk] getNet]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ============================================================================
+# Clock gates sized for their routed load
+# ============================================================================
+
+# Every clock pin must hold 60 ps of slew at TT, and the routed slew at SS
+# was 1.20 to 1.48 times that at TT. A gate goes up the ladder one size at
+# a time until the worst slew at its loads, as estimated here and scaled
+# to extraction, is within 55 ps at SS. On the routed release block of
+# runs 2026-12-27-o (make gate-slew-correlation) the extracted load slew
+# was 1.02 to 1.04 times this estimate on average and 1.06 to 1.09 times
+# at the 90th percentile for each gate size, so the scale is 1.10. The few
+# gates whose routed wire runs far past the estimate are sized again at
+# global route. ICGx1 to ICGx5 have one clock pin load, and the DC sizes
+# (5.9 fF against 2.2 fF) come last, ahead of the leaf balance, which sees
+# them. The count-based sizes of the clones go to the tree builder
+# unchanged, because sized before it the same gates gave a core tree 35 ps
+# later (387.8 ps against 352.1 ps at its latest sink at SS, placement
+# estimates, one placed database).
+set gate_ladder      {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set gate_slew_ratio  1.10
+set gate_slew_target 55.0
+
+proc gate_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return [expr {$worst * $::gate_slew_ratio}]
+}
+
+set gate_growth {}
+set gates_over  {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICGx\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size]
+      || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set step [lsearch $gate_ladder $size]
+  if {$step < 0} {
+    utl::error FLW 64 "clock gate [$inst getName] is an $size, which is not on the gate ladder"
+  }
+  set first $step
+  while {[gate_load_slew $inst] > $gate_slew_target && $step + 1 < [llength $gate_ladder]} {
+    incr step
+    $inst swapMaster [$db findMaster [lindex $gate_ladder $step]_ASAP7_75t_SL]
+  }
+  if {$step > $first} {
+    dict incr gate_growth "$size to [lindex $gate_ladder $step]"
+  }
+  if {[gate_load_slew $inst] > $gate_slew_target} {
+    lappend gates_over [$inst getName]
+  }
+}
+puts "clock gates sized up for their load: [expr {[dict size $gate_growth] ? $gate_growth : 0}]"
+puts "clock gates over $gate_slew_target ps at SS, scaled, at the top of the ladder: [llength $gates_over] $gates_over"
 
 # Register and SRAM clock pins below a net, through buffers and, unless
 # told otherwise, clock gates
