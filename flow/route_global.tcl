@@ -55,6 +55,72 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 
 # ============================================================================
+# Clock gates on routed-wire estimates
+# ============================================================================
+
+# The tree stage sizes the gates on placement estimates, which the routed
+# block of runs 2026-12-27-o exceeded by up to 2.15 times at a load, where
+# a gate's few registers lay far apart. Global route's estimate of those
+# nets' load slew came within 1.10 times extraction at the 99th
+# percentile, so a gate whose worst load reads over 54 ps at SS here goes
+# up the ladder one size at a time, which keeps its routed load within
+# the 60 ps that the ECO stage holds it to.
+set gate_ladder      {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set gate_slew_target 54.0
+
+proc gate_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICGx*_ASAP7_75t_SL [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+set gate_growth {}
+set gates_over  {}
+foreach inst [clock_gates] {
+  regexp {^(ICGx\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size
+  set step  [lsearch $gate_ladder $size]
+  set first $step
+  while {[gate_load_slew $inst] > $gate_slew_target && $step + 1 < [llength $gate_ladder]} {
+    incr step
+    replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */[lindex $gate_ladder $step]_ASAP7_75t_SL] 0]
+  }
+  if {$step > $first} {
+    dict incr gate_growth "$size to [lindex $gate_ladder $step]"
+  }
+  if {[gate_load_slew $inst] > $gate_slew_target} {
+    lappend gates_over [$inst getName]
+  }
+}
+puts "clock gates sized up on routed-wire estimates: [expr {[dict size $gate_growth] ? $gate_growth : 0}]"
+puts "clock gates over $gate_slew_target ps at SS at the top of the ladder: [llength $gates_over] $gates_over"
+
+# ============================================================================
+# Setup estimate
+# ============================================================================
+
+# Setup and design rules are repaired on the measured layer capacitance of
+# flow/route_rc.tcl, hold on the platform's.
+source flow/route_rc.tcl
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_wns -digits 1
+
+# ============================================================================
 # Repair on routed wires
 # ============================================================================
 
@@ -84,7 +150,11 @@ write_db $build_dir/7_grt_design.odb
 # sign-off (SRAM write data at SS), so setup gets 15 ps.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 1 -skip_gate_cloning -verbose
+source $::env(SET_RC_TCL)
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -max_passes 1 -verbose
+source flow/route_rc.tcl
+estimate_parasitics -global_routing
 
 # Setup and hold moves above left slew violations (record h: 253 pins at
 # this stage, up to 485.9 ps on u_payload_buf word bit 76 and on hold
@@ -113,14 +183,31 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_design_area
 puts "cells added at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 1 -format end
-  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
 }
 report_tns -digits 1
 report_wns -digits 1
+source $::env(SET_RC_TCL)
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+}
 report_worst_slack -min -digits 1
+
+# Clock gate loads, against the 60 ps that the ECO stage holds them to
+set gate_slew_worst 0.0
+set gates_over {}
+foreach inst [clock_gates] {
+  set worst [gate_load_slew $inst]
+  set gate_slew_worst [expr {max($gate_slew_worst, $worst)}]
+  if {$worst > 60.0} {
+    lappend gates_over [$inst getName]
+  }
+}
+puts [format "clock gate loads: worst slew %.1f ps, %d gates over 60 ps" $gate_slew_worst [llength $gates_over]]
 
 global_connect
 write_db $build_dir/7_grt.odb
