@@ -89,24 +89,38 @@ proc clock_gates {} {
   return $gates
 }
 
+# A resized gate's nets are routed again before they are timed, since
+# timing a changed net without its route stops the estimator (EST-0104).
+# Each round takes every gate over the target one size up.
 set gate_growth {}
 set gates_over  {}
-foreach inst [clock_gates] {
-  regexp {^(ICGx\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size
-  set step  [lsearch $gate_ladder $size]
-  set first $step
-  while {[gate_load_slew $inst] > $gate_slew_target && $step + 1 < [llength $gate_ladder]} {
-    incr step
-    replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */[lindex $gate_ladder $step]_ASAP7_75t_SL] 0]
+for {set round 0} {$round < [llength $gate_ladder]} {incr round} {
+  set over [lmap inst [clock_gates] {expr {[gate_load_slew $inst] > $gate_slew_target ? $inst : [continue]}}]
+  set gates_over {}
+  set sized {}
+  foreach inst $over {
+    regexp {^(ICGx\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size
+    set step [lsearch $gate_ladder $size]
+    if {$step + 1 < [llength $gate_ladder]} {
+      lappend sized [list $inst [lindex $gate_ladder [expr {$step + 1}]]]
+      dict incr gate_growth "$size to [lindex $gate_ladder [expr {$step + 1}]]"
+    } else {
+      lappend gates_over [$inst getName]
+    }
   }
-  if {$step > $first} {
-    dict incr gate_growth "$size to [lindex $gate_ladder $step]"
+  if {![llength $sized]} {
+    break
   }
-  if {[gate_load_slew $inst] > $gate_slew_target} {
-    lappend gates_over [$inst getName]
+  global_route -start_incremental
+  foreach item $sized {
+    lassign $item inst size
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
   }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 }
-puts "clock gates sized up on routed-wire estimates: [expr {[dict size $gate_growth] ? $gate_growth : 0}]"
+puts "clock gate steps on routed-wire estimates: [expr {[dict size $gate_growth] ? $gate_growth : 0}]"
 puts "clock gates over $gate_slew_target ps at SS at the top of the ladder: [llength $gates_over] $gates_over"
 
 # ============================================================================
