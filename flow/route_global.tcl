@@ -55,75 +55,6 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 
 # ============================================================================
-# Clock gates on routed-wire estimates
-# ============================================================================
-
-# The tree stage sizes the gates on placement estimates, which the routed
-# block of runs 2026-12-27-o exceeded by up to 2.15 times at a load, where
-# a gate's few registers lay far apart. Global route's estimate of those
-# nets' load slew came within 1.10 times extraction at the 99th
-# percentile, so a gate whose worst load reads over 54 ps at SS here goes
-# up the ladder one size at a time, which keeps its routed load within
-# the 60 ps that the ECO stage holds it to.
-set gate_ladder      {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
-set gate_slew_target 54.0
-
-proc gate_load_slew {inst} {
-  set worst 0.0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
-
-proc clock_gates {} {
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICGx*_ASAP7_75t_SL [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-      lappend gates $inst
-    }
-  }
-  return $gates
-}
-
-# A resized gate's nets are routed again before they are timed, since
-# timing a changed net without its route stops the estimator (EST-0104).
-# Each round takes every gate over the target one size up.
-set gate_growth {}
-set gates_over  {}
-for {set round 0} {$round < [llength $gate_ladder]} {incr round} {
-  set over [lmap inst [clock_gates] {expr {[gate_load_slew $inst] > $gate_slew_target ? $inst : [continue]}}]
-  set gates_over {}
-  set sized {}
-  foreach inst $over {
-    regexp {^(ICGx\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size
-    set step [lsearch $gate_ladder $size]
-    if {$step + 1 < [llength $gate_ladder]} {
-      lappend sized [list $inst [lindex $gate_ladder [expr {$step + 1}]]]
-      dict incr gate_growth "$size to [lindex $gate_ladder [expr {$step + 1}]]"
-    } else {
-      lappend gates_over [$inst getName]
-    }
-  }
-  if {![llength $sized]} {
-    break
-  }
-  global_route -start_incremental
-  foreach item $sized {
-    lassign $item inst size
-    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
-  }
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
-puts "clock gate steps on routed-wire estimates: [expr {[dict size $gate_growth] ? $gate_growth : 0}]"
-puts "clock gates over $gate_slew_target ps at SS at the top of the ladder: [llength $gates_over] $gates_over"
-
-# ============================================================================
 # Setup estimate
 # ============================================================================
 
@@ -184,6 +115,79 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
 
 # ============================================================================
+# Clock gates on routed-wire estimates
+# ============================================================================
+
+# The tree stage sizes the gates on placement estimates, which the routed
+# block of runs 2026-12-27-o exceeded by up to 2.15 times at a load, where
+# a gate's few registers lay far apart. Global route's estimate of those
+# nets' load slew came within 1.10 times extraction at the 99th
+# percentile, so a gate whose worst load reads over 54 ps at SS here goes
+# up the ladder one size at a time, which keeps its routed load within
+# the 60 ps that the ECO stage holds it to.
+source $::env(SET_RC_TCL)
+estimate_parasitics -global_routing
+set gate_ladder      {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set gate_slew_target 54.0
+
+proc gate_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICGx*_ASAP7_75t_SL [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# A resized gate's nets are routed again before they are timed, and the
+# step comes after the repairs, because repair_design after it stopped
+# with EST-0104 (inconsistent parasitics state) on the resized gates'
+# nets. Each round takes every gate over the target one size up, on the
+# platform's layer values, which the measured ratio is of.
+set gate_growth {}
+set gates_over  {}
+for {set round 0} {$round < [llength $gate_ladder]} {incr round} {
+  set over [lmap inst [clock_gates] {expr {[gate_load_slew $inst] > $gate_slew_target ? $inst : [continue]}}]
+  set gates_over {}
+  set sized {}
+  foreach inst $over {
+    regexp {^(ICGx\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size
+    set step [lsearch $gate_ladder $size]
+    if {$step + 1 < [llength $gate_ladder]} {
+      lappend sized [list $inst [lindex $gate_ladder [expr {$step + 1}]]]
+      dict incr gate_growth "$size to [lindex $gate_ladder [expr {$step + 1}]]"
+    } else {
+      lappend gates_over [$inst getName]
+    }
+  }
+  if {![llength $sized]} {
+    break
+  }
+  global_route -start_incremental
+  foreach item $sized {
+    lassign $item inst size
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+puts "clock gate steps on routed-wire estimates: [expr {[dict size $gate_growth] ? $gate_growth : 0}]"
+puts "clock gates over $gate_slew_target ps at SS at the top of the ladder: [llength $gates_over] $gates_over"
+
+# ============================================================================
 # Antennas
 # ============================================================================
 
@@ -194,6 +198,7 @@ check_placement -verbose
 # Reports
 # ============================================================================
 
+source flow/route_rc.tcl
 estimate_parasitics -global_routing
 report_design_area
 puts "cells added at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
