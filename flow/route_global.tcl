@@ -155,20 +155,27 @@ proc clock_gates {} {
 # step comes after the repairs, because repair_design after it stopped
 # with EST-0104 (inconsistent parasitics state) on the resized gates'
 # nets. Each round takes every gate over the target one size up, on the
-# platform's layer values, which the measured ratio is of.
+# platform's layer values, which the measured ratio is of. A step that
+# lowers the load slew by less than 1 ps is taken back and the gate left
+# there: in runs 2026-12-27-p, gates whose load slew did not follow the
+# gate size went up to ICGx8DC for nothing.
 set gate_growth {}
 set gates_over  {}
+set gates_held  {}
+set settled {}
 for {set round 0} {$round < [llength $gate_ladder]} {incr round} {
-  set over [lmap inst [clock_gates] {expr {[gate_load_slew $inst] > $gate_slew_target ? $inst : [continue]}}]
-  set gates_over {}
   set sized {}
-  foreach inst $over {
+  foreach inst [clock_gates] {
+    set slew [gate_load_slew $inst]
+    if {$slew <= $gate_slew_target || [dict exists $settled [$inst getName]]} {
+      continue
+    }
     regexp {^(ICGx\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size
     set step [lsearch $gate_ladder $size]
     if {$step + 1 < [llength $gate_ladder]} {
-      lappend sized [list $inst [lindex $gate_ladder [expr {$step + 1}]]]
-      dict incr gate_growth "$size to [lindex $gate_ladder [expr {$step + 1}]]"
+      lappend sized [list $inst $size [lindex $gate_ladder [expr {$step + 1}]] $slew]
     } else {
+      dict set settled [$inst getName] 1
       lappend gates_over [$inst getName]
     }
   }
@@ -177,13 +184,36 @@ for {set round 0} {$round < [llength $gate_ladder]} {incr round} {
   }
   global_route -start_incremental
   foreach item $sized {
-    lassign $item inst size
-    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    lassign $item inst from to
+    replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */${to}_ASAP7_75t_SL] 0]
   }
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
+
+  set undone {}
+  foreach item $sized {
+    lassign $item inst from to before
+    if {[gate_load_slew $inst] > $before - 1.0} {
+      lappend undone [list $inst $from]
+      dict set settled [$inst getName] 1
+      lappend gates_held [$inst getName]
+    } else {
+      dict incr gate_growth "$from to $to"
+    }
+  }
+  if {[llength $undone]} {
+    global_route -start_incremental
+    foreach item $undone {
+      lassign $item inst from
+      replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */${from}_ASAP7_75t_SL] 0]
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
 }
+puts "clock gates whose load slew a larger size did not lower: [llength $gates_held]"
 puts "clock gate steps on routed-wire estimates: [expr {[dict size $gate_growth] ? $gate_growth : 0}]"
 puts "clock gates over $gate_slew_target ps at SS at the top of the ladder: [llength $gates_over] $gates_over"
 
