@@ -435,40 +435,40 @@ together in release 1.1, on the frozen RTL, outline and targets.
    * - E1
      - Hold is bought with 14,820 ``BUFx2`` cells (13.1% of the instances without fill and taps, 1,080.7 um2), 9,802 of them at scan inputs, where each chain already hops between registers of one clock leaf. The repair stage pads every endpoint to a flat 15 ps over the 10 ps hold uncertainty, while the placement estimate errs by about 8 to 9 ps at scan inputs and 27 to 38 ps at SRAM pins at the 99.9th percentile at FF (finding D11). A scan-input buffer sits on a functional ``QN`` net and switches with the data in func mode too.
      - Serious
-     - The repair stage pads each endpoint to the margin of its class, from ``make hold-margin`` on the routed block of record l at FF: 9 ps at scan inputs (7.9 ps measured), 15 ps at register data and clock gate enables (14.3 ps) and 28 ps at SRAM pins (27.3 ps). Its last ``repair_timing -hold`` takes the smallest margin, and the global route stage's hold repair and the ECO stage catch the tail (``flow/repair.tcl``).
-     - Hold buffers by class, cell area and workload power of release 1.0 and of the 1.1 build; repair and global route stages of record p against record l
+     - The repair stage pads each endpoint to the margin of its class, from ``make hold-margin`` on the routed block of record l at FF: 9 ps at scan inputs (7.9 ps measured) and 15 ps at register data, clock gate enables and SRAM pins (14.3 and 27.3 ps). At 28 ps the SRAM pins took 2,776 buffers and SRAM write data missed setup by 13.5 ps (record p, section 3), so their tail is left with the rest to the global route stage's hold repair and the ECO stage. The last ``repair_timing -hold`` takes the smallest margin (``flow/repair.tcl``).
+     - Records o and p: 14,826 hold buffers (1,081.2 um2, 1.22 mW, 0.88% of the workload power) in the rebuilt release block, 5,726 (418.0 um2) at global route of the 1.1 flow, 849 of them at scan inputs against 9,802; workload power of 1.1 to come from its sign-off run
    * - E2
      - Setup passes by 5.2 ps in the sign-off run only because the ECO stage repairs to 20 ps above zero and its reroute takes about 15 ps back (finding D28). Global route estimates long nets up to 1.5 times faster than extraction (D27, D28), so its repair misses them, and ``place8491`` with 97 loads reaches the ECO stage.
      - Serious
      - The estimate of global route is measured against OpenRCX on this block by layer, net length and fan-out (``make rc-correlation``) and the global route stage's layer resistance and capacitance are set from that measurement. At placement, a net of more than 32 loads over more than 30 um of half-perimeter is split into groups of at most 24 loads, each driven by a copy of the driver (``flow/place_detail.tcl``). Target: +10 ps or more at SS in func in the sign-off run.
-     - Record o (measurement on the release rebuild); global route of record p, its setup against the extracted figure; sign-off run of release 1.1
+     - Record o (layer factors; on its block the measured values gave -10.7 ps of worst setup at global route against -11.2 ps extracted, where the platform's gave +9.7 ps); global route of record p (+3.1 ps at SS after one repair pass, 309 nets split at placement); detailed route and sign-off run of release 1.1 still to come
    * - E3
      - Clock-pin slew at TT is 59.7 ps against the limit of 60 ps, after the ECO stage sized 81 gates. The tree stage's sizing rule, on register count and wire span (finding D29), is unchanged.
      - Serious
-     - The tree stage sizes each clock gate on the gate ladder until the worst slew at its loads, estimated after the tree is built and scaled by the extracted-to-estimated ratio measured on the release rebuild (``make gate-slew-correlation``), is within the target at SS (``flow/cts.tcl``). Target: 55 ps or less at TT in the sign-off run, and no gate sized by the ECO stage.
-     - Record o (ratio); tree stage of record p; ECO stage and sign-off run of release 1.1
+     - The tree stage sizes each clock gate on the gate ladder until the worst slew at its loads, estimated after the tree is built and scaled by 1.10, the ratio of extracted to estimated load slew at the 90th percentile on the release rebuild (``make gate-slew-correlation``), is within 55 ps at SS (``flow/cts.tcl``). The global route stage sizes again on its own estimate, within 1.10 times extraction at the 99th percentile, to 54 ps, and takes back a step that does not lower the load slew (``flow/route_global.tcl``). A gate whose registers spread too wide for any size needs its clone split, which is open. Target: 55 ps or less at TT in the sign-off run, and no gate sized by the ECO stage.
+     - Record o (ratios); tree and global route stages of record p (no gate over 60 ps at SS on the global-route estimate, one over 54 ps at the top of the ladder); ECO stage and sign-off run of release 1.1 still to come
    * - E4
      - Shift hold passes by 2.2 ps at FF at ``scan_in[26]``. The scan outputs' nets get delay at the repair stage (finding D24), the scan inputs' nets do not.
      - Minor
      - The shift-mode repair gives each scan input's own net ``BUFx2`` cells beside its load, one at a time and timed after each, until 40 ps of hold margin holds at both corners, as for the scan outputs (``flow/repair.tcl``). Target: +5 ps or more at FF at every scan port.
-     - Shift repair of record p; sign-off run of release 1.1
+     - Shift repair of record p (11 scan inputs given two or three cells, every scan port at 40 ps or more at both corners on placement estimates); sign-off run of release 1.1 still to come
    * - E5
      - The floorplan derives the outline from the synthesized area on every run, so any change of that area moves the frozen die.
      - Minor
      - The floorplan takes the frozen core (266.112 x 190.080 um) and die (272.160 x 194.400 um) as numbers (``flow/floorplan.tcl``), and the limits hold the die area to 52,908 um2 as a goal. On the frozen RTL the floorplan database is equal to that of the release, DEF for DEF.
-     - Floorplan of record p; goals check of the sign-off run
+     - Floorplan of record p; goals check of the sign-off run of release 1.1 still to come
    * - E6
      - The hand-off reports name the database, constraints and parasitics by the building machine's absolute paths.
      - Minor
      - The reports name every file relative to the repository root (``scripts/report_common.tcl``).
-     - ``make handoff-reports`` of release 1.1
+     - The reports of record o, which name every file from the repository root; ``make handoff-reports`` of release 1.1 still to come
    * - E7
      - CI takes 41 min from a clean clone against the aim of 20 (mutants about 9 min, synthesis and placement most of the rest).
      - Minor
      - The time of each part of ``make ci`` is measured and the independent parts run side by side, with no check dropped.
-     - ``.ci/run`` timed from a clean clone
+     - ``.ci/run`` from a clean clone of ``920316e`` with an empty HOME: passed in 16 min 47 s held to 4 cores (README, section 3)
    * - E8
      - ``make signoff`` from a clean clone of ``c2a021b`` rebuilt every stage of records l and n with their figures, and the seven committed views equalled the rebuilt ones. Release 1.1 must keep that property.
      - Minor
      - Every stage of 1.1 runs at its fixed thread count from committed files, and the README gives the time of a clean ``make signoff`` (about 7.5 hours here, the views and sign-off run at ``THREADS=8``).
-     - Record o (the rebuild through the detailed route); the release run of 1.1
+     - Record o: the rebuild gave record l's figures through the shift repair and global route's congestion, and differed a little from global route's total negative slack on (-2,891.5 against -2,887.6 ps) and in the detailed router's passes (43,080 against 42,913 violations in the first), so exact repetition of the global route at 8 threads is not shown here; the release run of 1.1 still to come

@@ -34,6 +34,8 @@ that the detailed router left.
    2026-12-26-l  4        Sign-off run          -13.5     -0.148    +6.4           0         0    31,428 with macros
    2026-12-26-m  4        ECO, sign-off run     -6.7      -0.034    +8.2           n/a       0    31,227 with macros
    2026-12-26-n  4        ECO, sign-off run     +5.2      0         +7.1           n/a       0    31,229 with macros
+   2026-12-27-o  4        Detailed route        -11.2     -0.084    +6.5           0         0    31,428 with macros
+   2026-12-27-p  4        Global route          +3.1      0         +8.2           0         n/a  30,913 with macros
    ============  =======  ====================  ========  ========  =============  ========  ===  ==================
 
 Records a and b were made while the RTL units were still being integrated,
@@ -49,3 +51,11 @@ on, cell area is the sum of the sign-off run's cell and macro areas
 design area that the global route stage printed. Section 6 of record j is
 the shift gate of the framer outputs, run to global route only, whose
 figures at that stage are placement and global-route estimates.
+
+Record o is release 1.0 rebuilt to ``6_final`` as the measurement base of
+release 1.1, timed with its OpenRCX SPEF by the flow's own constraints
+(the framer outputs 25 ps tighter than sign-off's), without a sign-off
+run; hold is the worst func endpoint at FF. Record p is the flow of
+release 1.1 to global route, its setup on the measured layer capacitance
+of ``flow/route_rc.tcl`` (the flow's own bridge bound, -3.3 ps, left out)
+and its hold on the platform's values.
