@@ -466,7 +466,7 @@ together in release 1.1, on the frozen RTL, outline and targets.
      - CI takes 41 min from a clean clone against the aim of 20 (mutants about 9 min, synthesis and placement most of the rest).
      - Minor
      - The time of each part of ``make ci`` is measured and the independent parts run side by side, with no check dropped.
-     - ``.ci/run`` from a clean clone of ``920316e`` with an empty HOME: passed in 16 min 47 s held to 4 cores (README, section 3)
+     - ``.ci/run`` from a clean clone with an empty HOME: passed in 13 min 30 s held to 8 cores (``9b67a1f``) and in 16 min 47 s held to 4 cores beside a global route run (``920316e``), README section 3
    * - E8
      - ``make signoff`` from a clean clone of ``c2a021b`` rebuilt every stage of records l and n with their figures, and the seven committed views equalled the rebuilt ones. Release 1.1 must keep that property.
      - Minor
