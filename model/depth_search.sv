@@ -7,8 +7,7 @@ module depth_search;
 
   import kavehlo_sar_pkg::*;
 
-  // Model limits
-  localparam int MAX_CLIENTS     = 8;
+  // Model limits, MAX_CLIENTS from the package
   localparam int ACC_RING        = 256;
   localparam int MAX_QUEUE       = 128;
   localparam int HISTORY         = 16;
@@ -17,16 +16,11 @@ module depth_search;
   // Accumulator pop one cycle after the pick
   localparam int RELEASE_DELAY   = 1;
 
-  // Payload buffer margins of the RTL
-  localparam int RTL_ROOM_MARGIN  = 12;
-  localparam int RTL_QUEUE_MARGIN = 9;
-
   // Run lengths
   localparam int SETTLE_CYCLES   = 2000;
 
-  // Fill thresholds at reset
-  localparam int THRESH_LOW      = 16;
-  localparam int THRESH_HIGH_GAP = 24;
+  // Fill thresholds at reset, from the package
+  localparam int THRESH_LOW      = THRESH_LOW_RESET;
 
   // Lane column timing
   localparam int LANE_LAG        = 2;
@@ -40,6 +34,11 @@ module depth_search;
   localparam string BANK_RUN_CALENDAR    = "0203201023123021020023203002032300220222";
   localparam string WRITE_QUEUE_CALENDAR = "1233013330303032332303331313033333323333";
   localparam string GATHER_LOSS_CALENDAR = "1002222022322222112232222202220032122223";
+
+  // Calendars of the loss reported at eight clients with a queue of 16
+  // words: client 1 or client 7 on 33 slots, six one-slot clients beside it
+  localparam string EIGHT_CLIENT_CALENDAR_1 = "1102411111111111111153111171116111111111";
+  localparam string EIGHT_CLIENT_CALENDAR_7 = "7772777777777177077767777777747377777775";
 
   // Request rule of the framer port, in words
   localparam int REQUEST_LIMIT   = 4;
@@ -99,6 +98,7 @@ module depth_search;
   int          delete_lag;
   int          commit_lag;
   int          insert_limit;
+  bit          demand_rule;
   int unsigned case_seed;
   string       case_label;
 
@@ -362,6 +362,61 @@ module depth_search;
   // limit. Reading the earliest deadline within one lap of the clients keeps
   // every client inside, because the clients' rates add up to less than one
   // word a cycle.
+  //
+  // That holds at four clients, but not when several one-slot clients reach
+  // the limit together beside a large client: at eight clients seven
+  // one-slot clients due within one lap and the large client's reads in
+  // that lap need more reads than the lap has cycles. A read is therefore
+  // also due, the earliest deadline first, whenever the reads that keep
+  // every client at or below the limit over the next span cycles fill
+  // those cycles, for any span up to DEMAND_SPAN.
+  localparam int DEMAND_SPAN = 64;
+
+  // A client needs ceil(credit + rate x (span - 1) - limit) reads, which is
+  // less than its credit over the limit, plus its rate x (span - 1), plus
+  // one. The reads needed can therefore fill the span only while it is
+  // shorter than (excess + count - rates) / (1 - rates), and only clients
+  // that pass the limit within that bound are counted.
+  function automatic bit reads_due();
+    int  active [MAX_CLIENTS];
+    int  active_count;
+    int  last_span;
+    real excess;
+    real rates;
+    real bound;
+    excess = 0.0;
+    rates = 0.0;
+    active_count = 0;
+    for (int client = 0; client < clients; client++) begin
+      if (client == stopped_client || read_rate[client] == 0.0) continue;
+      if (credit[client] > real'(framer_limit)) excess += credit[client] - real'(framer_limit);
+      rates += read_rate[client];
+      active_count++;
+    end
+    if (active_count == 0) return 0;
+    bound = (rates < 1.0) ? (excess + real'(active_count) - rates) / (1.0 - rates) : real'(DEMAND_SPAN);
+    last_span = (bound >= real'(DEMAND_SPAN)) ? DEMAND_SPAN : int'($floor(bound)) + 1;
+    active_count = 0;
+    for (int client = 0; client < clients; client++) begin
+      if (client == stopped_client || read_rate[client] == 0.0) continue;
+      if (credit[client] + read_rate[client] * real'(last_span - 1) > real'(framer_limit)) begin
+        active[active_count] = client;
+        active_count++;
+      end
+    end
+    for (int span = 1; span <= last_span; span++) begin
+      int needed;
+      needed = 0;
+      for (int index = 0; index < active_count; index++) begin
+        real over;
+        over = credit[active[index]] + read_rate[active[index]] * real'(span - 1) - real'(framer_limit);
+        if (over > 0.0) needed += int'($ceil(over));
+      end
+      if (needed >= span) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic int urgent_client();
     int  choice;
     real soonest;
@@ -374,6 +429,17 @@ module depth_search;
       if (deadline < soonest) begin
         soonest = deadline;
         choice = client;
+      end
+    end
+    if (choice < 0 && demand_rule && reads_due()) begin
+      for (int client = 0; client < clients; client++) begin
+        real deadline;
+        if (client == stopped_client || read_rate[client] == 0.0 || credit[client] < 1.0) continue;
+        deadline = (real'(framer_limit) - credit[client]) / read_rate[client];
+        if (choice < 0 || deadline < soonest) begin
+          soonest = deadline;
+          choice = client;
+        end
       end
     end
     return choice;
@@ -1201,7 +1267,7 @@ module depth_search;
   // Case plan
   // --------------------------------------------------------------------------
 
-  localparam int MAX_PLANNED = 16384;
+  localparam int MAX_PLANNED = 32768;
 
   int          planned_count;
   int          planned_calendar [MAX_PLANNED][SLOTS];
@@ -1472,6 +1538,15 @@ module depth_search;
       case_seed = base_seed * 7368787 + planned_count;
       plan_case(0);
     end
+
+    // The reported eight-client calendars under every order, last, so that
+    // no earlier case changes its seed
+    if (clients == 8) begin
+      load_calendar(EIGHT_CLIENT_CALENDAR_1);
+      plan_rule_orders("rule_named", base_seed, 2);
+      load_calendar(EIGHT_CLIENT_CALENDAR_7);
+      plan_rule_orders("rule_named", base_seed, 2);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1493,8 +1568,6 @@ module depth_search;
     bit    ruled;
 
     clients = 6;
-    acc_depth = ACC_DEPTH;
-    queue_depth = QUEUE_DEPTH;
     timing = TIMING_RTL;
     random_cases = 2000;
     shard = 0;
@@ -1516,8 +1589,8 @@ module depth_search;
       insert_lag = 2;
       delete_lag = 3;
       commit_lag = 1;
-      queue_margin = RTL_QUEUE_MARGIN;
-      room_margin = RTL_ROOM_MARGIN;
+      queue_margin = QUEUE_MARGIN;
+      room_margin = ROOM_MARGIN;
     end
     else begin
       level_lag = 2;
@@ -1531,6 +1604,10 @@ module depth_search;
       room_margin = word_delay + 1 + room_lag;
     end
     void'($value$plusargs("clients=%d", clients));
+
+    // Sizes of the RTL at this client count, unless given
+    acc_depth = acc_depth_of(clients);
+    queue_depth = queue_depth_of(clients);
     void'($value$plusargs("acc_depth=%d", acc_depth));
     void'($value$plusargs("queue_depth=%d", queue_depth));
     void'($value$plusargs("queue_margin=%d", queue_margin));
@@ -1546,8 +1623,10 @@ module depth_search;
     void'($value$plusargs("insert_limit=%d", insert_limit));
     rule_limit = REQUEST_LIMIT;
     void'($value$plusargs("rule_limit=%d", rule_limit));
+    demand_rule = 1;
+    void'($value$plusargs("demand_rule=%d", demand_rule));
     write_limit = (write_rule == WRITE_PER_BANK) ? 2 : 1;
-    if (clients < 4 || clients > MAX_CLIENTS || acc_depth >= ACC_RING - 8 || queue_depth > MAX_QUEUE
+    if (clients < MIN_CLIENTS || clients > MAX_CLIENTS || acc_depth >= ACC_RING - 8 || queue_depth > MAX_QUEUE
         || write_rule < WRITE_IN_ORDER || write_rule > WRITE_HEAD_PAIRS || rule_limit == 1 || rule_limit < 0) begin
       $display("ERROR settings out of range");
       $finish;

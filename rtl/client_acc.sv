@@ -4,7 +4,10 @@
 
 module client_acc
   import kavehlo_sar_pkg::*;
-(
+#(parameter  int NUM_CLIENTS = 4,
+  localparam int DEPTH       = acc_depth_of(NUM_CLIENTS),      // entries
+  localparam int WIDTH       = acc_level_bits_of(NUM_CLIENTS)  // level, room
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
@@ -13,16 +16,16 @@ module client_acc
   input  logic                   delete_en,
   input  logic                   pop,
   input  logic                   pop_three,
-  output logic [5:0]             level,
+  output logic [WIDTH-1:0]       level,
   output logic [LANES-1:0][65:0] head,
   output logic [LANES-1:0]       head_insert,
   output logic [2:0]             overflow,
   output logic                   deleted
 );
 
-  localparam int ROWS     = ACC_DEPTH / LANES;
+  localparam int ROWS     = DEPTH / LANES;
   localparam int ROW_BITS = $clog2(ROWS);
-  localparam int PTR_BITS = $clog2(ACC_DEPTH);
+  localparam int PTR_BITS = $clog2(DEPTH);
 
   // --------------------------------------------------------------------------
   // Deletion
@@ -61,32 +64,29 @@ module client_acc
   // Room and write count
   // --------------------------------------------------------------------------
 
-  // A pop frees its entries for the writes of the same cycle. A pick pops
-  // three, in place of four, only while the picker allows insertion, which
-  // it does only after a level below INSERT_LIMIT in the cycle before. The
-  // level rises by four blocks a cycle at most, so a pop of three meets a
-  // level of INSERT_LIMIT + 3 or less and always leaves room for the four
-  // blocks of its cycle. pop_three, which the picker decides late from the
-  // head, therefore stays out of the room arithmetic and the write enables;
-  // an assertion at the end of this module checks the premise.
-  logic [5:0] room;
-  logic [2:0] write_early;
-  logic [5:0] level_written;
-  logic [5:0] level_next;
+  // A pop frees its entries for the writes of its cycle. A pop of three
+  // follows a level below INSERT_LIMIT in the cycle before, and the level
+  // rises by four a cycle at most, so it meets INSERT_LIMIT + 3 or less and
+  // leaves room for four blocks. The late pop_three therefore stays out of
+  // the room and the write enables; an assertion at the end checks this.
+  logic [WIDTH-1:0] room;
+  logic [2:0]       write_early;
+  logic [WIDTH-1:0] level_written;
+  logic [WIDTH-1:0] level_next;
 
-  assign room        = 6'(ACC_DEPTH) - level;
-  assign write_early = (pop || {3'b000, kept_count} <= room) ? kept_count : room[2:0];
+  assign room        = WIDTH'(DEPTH) - level;
+  assign write_early = (pop || WIDTH'({kept_count}) <= room) ? kept_count : room[2:0];
 
   // Level after a pop of none, three or four, selected last
-  assign level_written = level + 6'(write_early);
+  assign level_written = level + WIDTH'(write_early);
 
   always_comb begin
     if (!pop) begin
       level_next = level_written;
     end else if (pop_three) begin
-      level_next = level_written - 6'd3;
+      level_next = level_written - WIDTH'(3);
     end else begin
-      level_next = level_written - 6'd4;
+      level_next = level_written - WIDTH'(4);
     end
   end
 
@@ -248,7 +248,7 @@ module client_acc
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_mark == 8'hA5) begin
-      assert (!(pop && pop_three) || level <= 6'(INSERT_LIMIT + 3));
+      assert (!(pop && pop_three) || level <= WIDTH'(INSERT_LIMIT + 3));
     end
   end
 
@@ -257,7 +257,7 @@ module client_acc
   always_ff @(posedge clk) begin
     if (rst_n && reset_mark == 8'hA5) begin
       for (int j = 0; j < LANES; j++) begin
-        if (6'(j) < level) begin
+        if (WIDTH'(j) < level) begin
           assert (head_insert[j] == insert_point(head[j]));
         end
       end

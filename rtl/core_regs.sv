@@ -63,8 +63,8 @@ module core_regs
   localparam int CLIENT_INSERTED = 'h0C0 / 4;
 
   // Reset thresholds, in words of the client's payload memory
-  localparam logic [7:0] THRESH_LOW_RESET  = 8'd16;
-  localparam logic [7:0] THRESH_HIGH_RESET = 8'(2 * (PAYLOAD_ROWS / NUM_CLIENTS) - 24);
+  localparam logic [7:0] THRESH_LOW        = 8'(THRESH_LOW_RESET);
+  localparam logic [7:0] THRESH_HIGH       = 8'(thresh_high_reset_of(NUM_CLIENTS));
 
   // Saturating count with clear
   // A clear and an event in the same cycle leave a count of the event.
@@ -192,8 +192,8 @@ module core_regs
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        thresh_low[client]     <= THRESH_LOW_RESET;
-        thresh_high[client]    <= THRESH_HIGH_RESET;
+        thresh_low[client]     <= THRESH_LOW;
+        thresh_high[client]    <= THRESH_HIGH;
         overflow_count[client] <= '0;
         deleted_count[client]  <= '0;
         inserted_count[client] <= '0;

@@ -261,7 +261,7 @@ module kavehlo_sar
   // Client accumulators and rate adaptation
   // --------------------------------------------------------------------------
 
-  logic [NUM_CLIENTS-1:0][5:0]          acc_level;
+  logic [NUM_CLIENTS-1:0][acc_level_bits_of(NUM_CLIENTS)-1:0] acc_level;
   logic [NUM_CLIENTS-1:0][3:0][65:0]    acc_head;
   logic [NUM_CLIENTS-1:0][3:0]          acc_head_insert;
   logic [NUM_CLIENTS-1:0]               acc_pop;
@@ -271,8 +271,8 @@ module kavehlo_sar
   logic [NUM_CLIENTS-1:0]               acc_deleted;
 
   for (genvar client = 0; client < NUM_CLIENTS; client++) begin : g_client
-
-    client_acc u_client_acc (
+    client_acc #(.NUM_CLIENTS (NUM_CLIENTS))
+               u_client_acc (
       .clk              (core_clk),
       .rst_n            (core_reset_n),
       .scan_en          (scan_en),

@@ -27,17 +27,17 @@ module payload_buf
   output logic [NUM_CLIENTS-1:0][7:0] fill_words
 );
 
-  localparam int ROWS  = PAYLOAD_ROWS / NUM_CLIENTS;
-  localparam int WORDS = 2 * ROWS;
+  localparam int ROWS  = client_rows_of(NUM_CLIENTS);
+  localparam int WORDS = client_words_of(NUM_CLIENTS);
 
-  // A pick made while queue_ready is high reaches wr_valid seven cycles
-  // later, and the second word of a residue wrap one cycle after that.
-  localparam int QUEUE_MARGIN = 9;
+  // Write queue depth and count width of this client count. QUEUE_MARGIN
+  // and ROOM_MARGIN of the package follow the pipeline from a pick to its
+  // words: a pick reaches wr_valid seven cycles later and the second word
+  // of a residue wrap one cycle after that, at any depth (section 7.1.5).
+  localparam int QUEUE_DEPTH = queue_depth_of(NUM_CLIENTS);
+  localparam int COUNT_BITS  = queue_count_bits_of(NUM_CLIENTS);
 
-  // Twelve words cover the seven cycles from a pick to its last word, two
-  // cycles of room flag lag and three words to spare.
-  localparam int ROOM_MARGIN  = 12;
-
+  // Order bits, one for each pair of entries
   localparam int PAIRS = QUEUE_DEPTH * (QUEUE_DEPTH - 1) / 2;
 
   // Order bit of entries a < b
@@ -147,7 +147,7 @@ module payload_buf
 
   logic [QUEUE_DEPTH-1:0]              free_slot;
   logic [QUEUE_DEPTH-1:0]              enqueue;
-  logic [4:0]                          queue_count;
+  logic [COUNT_BITS-1:0]               queue_count;
 
   // Lowest free slot
   always_comb begin
@@ -400,16 +400,16 @@ module payload_buf
   // Queue state
   // --------------------------------------------------------------------------
 
-  logic [4:0] queue_arrival;
-  logic [4:0] queue_next;
-  logic       queue_room;
+  logic [COUNT_BITS-1:0] queue_arrival;
+  logic [COUNT_BITS-1:0] queue_next;
+  logic                  queue_room;
 
   // The pick comes late, so every outcome is prepared
-  assign queue_arrival = queue_count + 5'(wr_valid);
-  assign queue_next    = queue_arrival - 5'(pick_bank[0]) - 5'(pick_bank[1]);
-  assign queue_room    = pick_bank == 2'b11 ? queue_arrival <= 5'(QUEUE_DEPTH - QUEUE_MARGIN + 2)
-                       : pick_bank != '0    ? queue_arrival <= 5'(QUEUE_DEPTH - QUEUE_MARGIN + 1)
-                       :                      queue_arrival <= 5'(QUEUE_DEPTH - QUEUE_MARGIN);
+  assign queue_arrival = queue_count + COUNT_BITS'(wr_valid);
+  assign queue_next    = queue_arrival - COUNT_BITS'(pick_bank[0]) - COUNT_BITS'(pick_bank[1]);
+  assign queue_room    = pick_bank == 2'b11 ? queue_arrival <= COUNT_BITS'(QUEUE_DEPTH - QUEUE_MARGIN + 2)
+                       : pick_bank != '0    ? queue_arrival <= COUNT_BITS'(QUEUE_DEPTH - QUEUE_MARGIN + 1)
+                       :                      queue_arrival <= COUNT_BITS'(QUEUE_DEPTH - QUEUE_MARGIN);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

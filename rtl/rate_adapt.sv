@@ -4,12 +4,12 @@
 
 module rate_adapt
   import kavehlo_sar_pkg::*;
-#(
-  parameter int NUM_CLIENTS = 6
+#(parameter  int NUM_CLIENTS = 6,
+  localparam int LEVEL_BITS  = acc_level_bits_of(NUM_CLIENTS)
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic [NUM_CLIENTS-1:0][5:0]       acc_level,
+  input  logic [NUM_CLIENTS-1:0][LEVEL_BITS-1:0] acc_level,
   input  logic [NUM_CLIENTS-1:0][3:0][65:0] acc_head,
   input  logic [NUM_CLIENTS-1:0][3:0]       acc_head_insert,
   input  logic [NUM_CLIENTS-1:0]            fill_low,
@@ -40,7 +40,7 @@ module rate_adapt
       acc_delete    <= '0;
     end else begin
       for (int c = 0; c < NUM_CLIENTS; c++) begin
-        insert_enable[c] <= fill_low[c] && acc_level[c] < INSERT_LIMIT;
+        insert_enable[c] <= fill_low[c] && acc_level[c] < LEVEL_BITS'(INSERT_LIMIT);
       end
       acc_delete <= fill_high;
     end
@@ -94,7 +94,7 @@ module rate_adapt
   // The level does not yet show the pop under way in this cycle, which takes
   // four blocks or, with an insertion, three. Both cases are decided from the
   // raw level differences, and the insertion check selects one at the end.
-  logic signed [6:0] difference [NUM_CLIENTS][NUM_CLIENTS];
+  logic signed [LEVEL_BITS:0] difference [NUM_CLIENTS][NUM_CLIENTS];
 
   always_comb begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
@@ -113,18 +113,18 @@ module rate_adapt
     for (int v = 0; v < 2; v++) begin
       for (int c = 0; c < NUM_CLIENTS; c++) begin
         if (acc_pop[c]) begin
-          eligible[v][c] = acc_level[c] >= (v == 1 ? 6'd7 : 6'd8);
+          eligible[v][c] = acc_level[c] >= (v == 1 ? LEVEL_BITS'(7) : LEVEL_BITS'(8));
         end else begin
-          eligible[v][c] = acc_level[c] >= 6'd4;
+          eligible[v][c] = acc_level[c] >= LEVEL_BITS'(4);
         end
         eligible[v][c] = eligible[v][c] && room[c] && queue_ready && !hold_off;
         for (int j = 0; j < NUM_CLIENTS; j++) begin
           if (acc_pop[c]) begin
-            at_least[v][c][j] = difference[c][j] >= (v == 1 ? 7'sd3 : 7'sd4);
+            at_least[v][c][j] = difference[c][j] >= (v == 1 ? (LEVEL_BITS + 1)'(3) : (LEVEL_BITS + 1)'(4));
           end else if (acc_pop[j]) begin
-            at_least[v][c][j] = difference[c][j] >= (v == 1 ? -7'sd3 : -7'sd4);
+            at_least[v][c][j] = difference[c][j] >= (v == 1 ? (LEVEL_BITS + 1)'(-3) : (LEVEL_BITS + 1)'(-4));
           end else begin
-            at_least[v][c][j] = difference[c][j] >= 7'sd0;
+            at_least[v][c][j] = difference[c][j] >= (LEVEL_BITS + 1)'(0);
           end
         end
       end
