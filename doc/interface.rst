@@ -177,7 +177,9 @@ by no more than the limit in the table below.
 An underflow response reads no macro and does not count. The testbench's
 framer, which requests the client with the most credit as soon as that
 client holds a word of credit, stays within 2.3 words in every case of the
-depth search (specification, section 7.1.4).
+depth search at four clients and within 2.6 words at five to eight clients,
+and within 1.7 words outside start-up at every count (specification, section
+7.1.4).
 
 The rule bounds how many reads can follow each other without a gap. Reads
 held back from several clients and then requested back to back, in runs on
@@ -185,7 +187,11 @@ one bank, leave the payload buffer no cycle without a read, in which its
 write queue could write two words (section 2.2). The queue then stays above
 the picker's threshold, the picker stalls, and the accumulator of a large
 client overflows and discards blocks. Inside the rule no block is lost in
-any case that the depth search runs (specification, section 7.1.4).
+any case that the depth search runs, at every ``NUM_CLIENTS`` from 4 to 8
+with the write queue depth of that count (specification, section 7). The
+write queue grows from 16 words at four clients to 23 at eight, because the
+more clients the framer can read back to back in one bank, the longer the
+queue waits for that bank.
 
 3. AHB-Lite port
 ================
@@ -226,6 +232,13 @@ whose event occurs in the same cycle as its write-one-to-clear stays set.
 
 A core register access takes 6 to 8 wait states of hclk, depending on the
 phase between the clocks. Reads and writes take the same time.
+
+The register map and its fields are the same at every ``NUM_CLIENTS``; the
+client registers of clients ``NUM_CLIENTS`` and above read zero. One reset
+value follows the count: ``CLIENT_THRESH`` resets to a low threshold of 16
+words and a high threshold of the client's words less 24, which is 104, 78,
+60, 48 and 40 words at four to eight clients (specification, sections 3.8
+and 4).
 
 4. Group events
 ===============

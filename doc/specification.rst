@@ -38,7 +38,11 @@ nominal, with independent phase and up to 300 ns of skew between PHYs.
 
 The parameter ``NUM_CLIENTS`` sets the number of client contexts (4 to 8).
 Client numbers are 3 bits wide. The value of ``NUM_CLIENTS`` for the hardened
-block is stated in the README with the synthesis run that chose it.
+block is stated in the README with the synthesis run that chose it. The
+write queue depth, each client's share of the payload memory and the high
+fill threshold at reset follow ``NUM_CLIENTS`` as section 7 lists. The
+accumulator depth and the payload buffer margins are the same at every
+value.
 
 2. Data formats
 ===============
@@ -237,11 +241,12 @@ order.
 3.5 Client accumulators
 -----------------------
 
-Each client has an accumulator of ``ACC_DEPTH`` blocks. It takes the 0 to
-4 blocks of each column for its client. While the client's payload fill is
-above its high threshold, the first idle or ordered-set block of each column
-is deleted, at most one a cycle. A block that finds the accumulator full is
-discarded and counted in ``CLIENT_OVERFLOW``. Only that client loses blocks.
+Each client has an accumulator of ``ACC_DEPTH`` blocks (32 at every client
+count, section 7). It takes the 0 to 4 blocks of each column for its client.
+While the client's payload fill is above its high threshold, the first idle or
+ordered-set block of each column is deleted, at most one a cycle. A block that
+finds the accumulator full is discarded and counted in ``CLIENT_OVERFLOW``.
+Only that client loses blocks.
 
 Each entry holds an insertion flag beside its block, set when the block is a
 place where the picker may insert an idle (section 3.6). The flag is decoded
@@ -317,32 +322,36 @@ a client lies in bank ``w mod 2``, at row ``base + (w / 2) mod rows``.
 
 .. table:: Payload memory per client
 
-   ============  ======  ===========
-   NUM_CLIENTS   Rows    Words
-   ============  ======  ===========
-   4             64      128
-   5             51      102
-   6             42      84
-   7             36      72
-   8             32      64
-   ============  ======  ===========
+   ============  ======  ===========  ===========  =======================
+   NUM_CLIENTS   Rows    Words        Rows unused  High threshold at reset
+   ============  ======  ===========  ===========  =======================
+   4             64      128          none         104 words
+   5             51      102          255          78 words
+   6             42      84           252 to 255   60 words
+   7             36      72           252 to 255   48 words
+   8             32      64           none         40 words
+   ============  ======  ===========  ===========  =======================
 
-Words from the gearbox enter a write queue of ``QUEUE_DEPTH`` entries and
-are given their bank and row as they enter. A client head is a queued word
-with no older queued word of its own client. In each cycle a framer read
-takes its bank, and each bank that is not read is written with its oldest
-client head. In a cycle without a read, a bank that holds no client head
-takes the next word of the client whose head is the oldest in the other
-bank, and both words are written together. Up to two words, one to each
-bank, are therefore written in a cycle, and a word may be written ahead of
-another client's older word, never ahead of its own client's. Without the
-second word, two clients that the framer reads in the same bank runs (section
-8.1) keep their heads in the bank being read and are never written faster
-than they are read. The queue then stays above the ``queue_ready`` threshold,
-and the stalled picker lets the accumulators overflow (section 7.1.2). The
-committed fill of a client counts the words already written into a macro and
-not yet read. A read can only reach a committed
-word, so it never reads a word that is still queued.
+When 256 is not a multiple of ``NUM_CLIENTS``, the rows from
+``NUM_CLIENTS x rows`` up belong to no client and are never written or read.
+The high threshold at reset is the client's words less 24 (section 4).
+
+Words from the gearbox enter a write queue of ``QUEUE_DEPTH`` entries, 16 to
+22 by client count (section 7), and are given their bank and row as they
+enter. A client head is a queued word with no older queued word of its own
+client. In each cycle a framer read takes its bank, and each bank that is not
+read is written with its oldest client head. In a cycle without a read, a bank
+that holds no client head takes the next word of the client whose head is the
+oldest in the other bank, and both words are written together. Up to two
+words, one to each bank, are therefore written in a cycle, and a word may be
+written ahead of another client's older word, never ahead of its own client's.
+Without the second word, two clients that the framer reads in the same bank
+runs (section 8.1) keep their heads in the bank being read and are never
+written faster than they are read. The queue then stays above the
+``queue_ready`` threshold, and the stalled picker lets the accumulators
+overflow (section 7.1.2). The committed fill of a client counts the words
+already written into a macro and not yet read. A read can only reach a
+committed word, so it never reads a word that is still queued.
 
 3.9 Framer port
 ---------------
@@ -413,7 +422,8 @@ Counters marked WC saturate at 0xFFFF, are not changed by a read, and clear
 on a write of any value.
 ``l`` is the lane (0 to 3), ``c`` the client (0 to ``NUM_CLIENTS - 1``) and
 ``s`` the group slot (0 to 39). The reset thresholds are 16 words (low) and
-the client's words minus 24 (high). ``ahb_irq`` is high while any bit of
+the client's words minus 24 (high), which section 3.8 gives for each client
+count. ``ahb_irq`` is high while any bit of
 ``IRQ_STATUS`` is set with its enable, and follows the core state within
 four hclk cycles.
 
@@ -566,10 +576,40 @@ with ``set_false_path -hold``, one command for each bus with its reason.
 7. Sizes
 ========
 
-``ACC_DEPTH`` is 32 blocks and ``QUEUE_DEPTH`` is 16 words, with
-``ROOM_MARGIN`` of 12 words and ``QUEUE_MARGIN`` of 9 words in the payload
-buffer. Section 7.1 derives them from the reference model's searches at the
-block's ``NUM_CLIENTS`` of 4, and states what they do not cover.
+The sizes of the client accumulators and the payload write queue follow
+``NUM_CLIENTS`` as the table below gives. ``ACC_DEPTH`` is 32 blocks at every
+client count, ``QUEUE_DEPTH`` grows from 16 words at four clients to 23 at
+eight, and ``ROOM_MARGIN`` of 12 words, ``QUEUE_MARGIN`` of 9 words and
+``INSERT_LIMIT`` of 12 blocks are the same at every count. The package
+(``rtl/kavehlo_sar_pkg.sv``) gives each size as a function of the client
+count (``acc_depth_of``, ``queue_depth_of``), each module that holds one
+takes it from its ``NUM_CLIENTS``, and the widths derived from the sizes
+follow them. The sizes at four clients are those of release 1.0, so the
+synthesized netlist of the block at four clients is unchanged. Section 7.1
+derives the sizes from the reference model's searches at every client count
+and states what they do not cover.
+
+.. table:: Sizes by client count
+
+   ===========  ===========  ===========  ===============  ===========  ===========  ==========
+   NUM_CLIENTS  ACC_DEPTH    QUEUE_DEPTH  ``queue_ready``  Level and    Queue count  Words of
+                                          up to            room bits    bits         a client
+   ===========  ===========  ===========  ===============  ===========  ===========  ==========
+   4            32 blocks    16 words     7 words          6            5            128
+   5            32 blocks    18 words     9 words          6            5            102
+   6            32 blocks    20 words     11 words         6            5            84
+   7            32 blocks    22 words     13 words         6            5            72
+   8            32 blocks    23 words     14 words         6            5            64
+   ===========  ===========  ===========  ===============  ===========  ===========  ==========
+
+The level and room of an accumulator are ``$clog2(ACC_DEPTH + 1)`` bits wide
+and the queue count ``$clog2(QUEUE_DEPTH + 1)`` bits, so the widths do not
+change between four and eight clients. The words of a client and its high
+threshold at reset follow the payload memory split of section 3.8. The
+register fields of section 4 hold 8 bits of fill and threshold, enough for
+the 128 words of a client at four clients, and do not change with the count.
+Each further queue entry adds a 256-bit word, its client, bank, row and
+previous-slot bits, and one order bit for each other entry.
 
 7.1 Accumulator and queue depth
 -------------------------------
@@ -586,7 +626,10 @@ calendars, request orders, lane timing and residue phases for the largest
 accumulator and queue occupancy, the picker stalls and the blocks lost. Each
 lost block is classed as an idle or a data block, with the client's fill
 state when it was lost, apart from the idle blocks that rate adaptation
-deletes.
+deletes. The model takes the sizes and margins of the package for the
+client count it runs (``+clients=N``, 4 to 8), and ``+acc_depth``,
+``+queue_depth``, ``+queue_margin`` and ``+room_margin`` override them.
+``make model`` runs four clients.
 
 7.1.1 Model timing
 ~~~~~~~~~~~~~~~~~~
@@ -711,87 +754,111 @@ listed below.
                the runs
    ==========  ================================================================
 
-The rule families repeat the search with the framer inside the request rule
-of the interface (section 2.4). Each order then reads first, in every cycle,
-the client whose credit would pass the rule's limit soonest, when that is
-less than ``NUM_CLIENTS`` cycles away. A read needs a word of credit, so the
-credit of every client stays between zero and the limit. The model also
-counts the words read of each client against its rate over every window
-from the start of the measurement or the client's last underflow, and a
-case in a rule family whose framer leaves the rule is an error. The gathered
-order is run at every gather level below the limit, with the slack at the
-limit.
+The rule families repeat the search with the framer inside the request rule of
+the interface (section 2.4). Each order then reads first, in every cycle, the
+client whose credit would pass the rule's limit soonest, when that is less
+than ``NUM_CLIENTS`` cycles away. That alone keeps the rule at four to six
+clients, but not at seven and eight: the gathered and burst orders bring the
+one-slot clients to the limit together, and their reads and the large client's
+reads then need more cycles than one lap has. With that look-ahead alone
+(``+demand_rule=0``), 629 of the 1,746 rule cases of a probe run at eight
+clients (``Vdepth_search +clients=8 +shards=400 +random_cases=100
++queue_depth=23 +demand_rule=0``) left the rule, by up to 4.63 words, and 432
+of 1,442 at seven clients (``+clients=7 +shards=200 +random_cases=100
++queue_depth=22``), by up to 4.17 words, while the same probes at five and six
+clients (``+shards=40`` and ``+shards=100``, queue depths 18 and 20) stayed
+within 3.99 words. The model therefore also reads first, the earliest deadline
+first, whenever the reads that would keep every client at or below the limit
+over the next ``n`` cycles number ``n`` or more, for any ``n`` up to 64 (the
+demand test, ``+demand_rule=0`` turns it off). The test never changes a case
+at four clients: ``make model`` gives the same line for every one of its
+11,856 cases with and without it. A read needs a word of credit, so the credit
+of every client stays between zero and the limit. The model also counts the
+words read of each client against its rate over every window from the start of
+the measurement or the client's last underflow, and a case in a rule family
+whose framer leaves the rule is an error. The gathered order is run at every
+gather level below the limit, with the slack at the limit. At eight clients
+the rule families also run the two calendars of the loss reported with
+``QUEUE_DEPTH`` 16, ``1102411111111111111153111171116111111111`` and
+``7772777777777177077767777777747377777775``, under every order, after every
+other case, so that no other case changes its seed.
 
 The residue counts start at random values, or are all set to 255 when the
 measurement starts so that every client's next pick wraps, or are set so that
 every client wraps about 200 cycles after the measurement starts. The case
-families and their counts are listed below. At four clients the enumeration
-is complete. At six and eight clients every fourth and every twentieth
-placement is run, and fewer calendars are drawn, to keep each run within
-ten minutes.
+families and their counts are listed below, summed over the runs of each
+client count in section 7.1.4: ``make model`` at four clients, two seeds at
+five, and the enumeration split into 2, 4 and 8 shards at six, seven and
+eight clients, each shard with its own seed. The enumeration is therefore
+complete at every client count. Each run draws its own sampled and random
+calendars and refines its own worst calendars, and only the first shard of a
+split runs the review and bank-run cases.
 
 .. table:: Search cases
 
-   =================  ================================================  ======  ======  ======
-   Family             Cases                                             4       6       8
-   =================  ================================================  ======  ======  ======
-   Review cases       R1 and R3, and the 175G burst case, which is the  14      14      14
+   =================  ================================================  ======  ======  ======  ======  =======
+   Family             Cases                                             4       5       6       7       8
+   =================  ================================================  ======  ======  ======  ======  =======
+   Review cases       R1 and R3, and the 175G burst case, which is the  14      28      14      14      14
                       R1 calendar read in the burst order
-   Bank runs          The bank-run calendar of section 7.1.6 in the     9       9       9
+   Bank runs          The bank-run calendar of section 7.1.6 in the     9       18      9       9       9
                       bank_runs order, slack 4, 8 or 12 words, every
                       phase
-   Enumeration        Placements of the one-slot clients, large client  440     996     1,090
+   Enumeration        Placements of the one-slot clients, large client  440     2,860   3,984   9,810   21,780
                       on every other slot, both lane patterns, smooth
                       order
-   Sampled            Random one-slot positions, large client on 1 to   2,000   1,000   1,000
+   Sampled            Random one-slot positions, large client on 1 to   2,000   4,000   4,000   8,000   16,000
                       41 - NUM_CLIENTS random slots, random order,
                       slack, lanes and phases
-   Random calendars   Random client sizes, up to 30% unassigned slots,  2,000   1,000   1,000
+   Random calendars   Random client sizes, up to 30% unassigned slots,  2,000   4,000   4,000   8,000   16,000
                       random order, slack, lanes and phases
-   Refinement         The 8 worst calendars by accumulator and by       1,440   1,350   1,440
+   Refinement         The 8 worst calendars by accumulator and by       1,440   2,880   3,060   6,030   11,880
                       queue, and an equal calendar, under every order,
                       slack, lane pattern and phase
-   Rate adaptation    Refined calendars, 30% or 100% idle blocks,       128     120     128
+   Rate adaptation    Refined calendars, 30% or 100% idle blocks,       128     256     272     536     1,056
                       framer 1% fast from the low threshold or 1%
                       slow from the high threshold
-   Start-up           Refined calendars, empty memories, idle blocks    16      15      16
-   Stopped client     Client 0 or 1 never read                          2       2       2
-   Start-up with      Refined calendars, empty memories, 90% idle       16      15      16
+   Start-up           Refined calendars, empty memories, idle blocks    16      32      34      67      132
+   Stopped client     Client 0 or 1 never read                          2       4       4       8       16
+   Start-up with      Refined calendars, empty memories, 90% idle       16      32      34      67      132
    data               blocks
-   Rule, named        The calendar of section 8.3 that lost blocks to   480     --      --
+   Rule, named        The calendar of section 8.3 that lost blocks to   480     960     960     1,920   5,376
                       gathered reads, those of ``write_queue`` and
-                      ``bank_runs``, R1 and R3, under every order and
-                      gather level, lane pattern and phase, two seeds
-   Rule, refined      The refined calendars under every order and       768     --      --
+                      ``bank_runs``, R1 and R3, and at eight clients
+                      the two calendars of the reported loss, under
+                      every order and gather level, lane pattern and
+                      phase, two seeds
+   Rule, refined      The refined calendars under every order and       768     1,536   1,632   3,216   6,336
                       gather level, lane pattern and phase
-   Rule, gathered     The calendar of every case of the first five      4,463   --      --
+   Rule, gathered     The calendar of every case of the first five      4,463   10,906  12,007  25,833  53,803
                       families in the gathered order, gather levels in
                       turn, random lanes
-   Rule, adaptation   Refined calendars, 30% or 100% idle blocks,       64      --      --
+   Rule, adaptation   Refined calendars, 30% or 100% idle blocks,       64      128     136     268     528
                       framer 1% fast or slow, gathered order
-   Rule, start-up     Refined calendars, empty memories, 90% idle       16      --      --
+   Rule, start-up     Refined calendars, empty memories, 90% idle       16      32      34      67      132
                       blocks, gathered order
-   Total                                                                11,856  4,521   4,715
-   =================  ================================================  ======  ======  ======
+   Total                                                                11,856  27,672  30,180  63,845  133,194
+   =================  ================================================  ======  ======  ======  ======  =======
 
-The rule families run at four clients, the block's ``NUM_CLIENTS``. The runs
-at six and eight clients leave them out with ``+rule_limit=0``.
+The rule families run at every client count. The earlier runs at six and
+eight clients of section 7.1.4 that left them out (``+rule_limit=0``) are
+kept there beside the runs with them.
 
 7.1.4 Results
 ~~~~~~~~~~~~~
 
-The results with the sizes of the package and the payload buffer
-(``ACC_DEPTH`` 32, ``QUEUE_DEPTH`` 16, ``ROOM_MARGIN`` 12, ``QUEUE_MARGIN`` 9)
-are listed below. They come from ``make model`` at four clients (the 6,065
-cases outside the rule families), and from ``Vdepth_search +clients=6
-+shards=4 +random_cases=1000 +rule_limit=0`` (4,521 cases) and
+The results with the sizes of release 1.0 at every client count (``ACC_DEPTH``
+32, ``QUEUE_DEPTH`` 16, ``ROOM_MARGIN`` 12, ``QUEUE_MARGIN`` 9) are listed
+below, outside the rule families. They come from ``make model`` at four
+clients (the 6,065 cases outside the rule families), and from ``Vdepth_search
++clients=6 +shards=4 +random_cases=1000 +rule_limit=0`` (4,521 cases) and
 ``Vdepth_search +clients=8 +shards=20 +random_cases=1000 +rule_limit=0``
 (4,715 cases), all with write rule 5 and the insertion limit. The
 stopped-client cases are left out of the worst cases. A stall is a cycle in
-which a client holds four blocks but ``room`` or ``queue_ready`` is low and
-no client is picked. The rule families follow at the end of this section.
+which a client holds four blocks but ``room`` or ``queue_ready`` is low and no
+client is picked. The rule families follow at the end of this section.
 
-.. table:: Worst cases with the current sizes
+.. table:: Worst cases with the sizes of release 1.0
 
    ========================  ===================  ===================  ===================
    Quantity                  4 clients            6 clients            8 clients
@@ -836,8 +903,8 @@ blocks, and the whole search without the limit (``Vdepth_search +clients=4
 the limit, the start-up peak of 17 blocks comes from three calendars with
 90% idle blocks.
 
-The further runs below show what six and eight clients would need. They use
-the same families with every eighth placement at six clients, every fortieth
+The further runs below, outside the rule families, showed what six and
+eight clients would need. They use the same families with every eighth placement at six clients, every fortieth
 at eight, and 500 sampled and 500 random calendars (``+shards=8`` or
 ``+shards=40``, ``+random_cases=500``), with the insertion limit.
 
@@ -927,9 +994,111 @@ below.
 
 The earlier families are not held to the rule. Their lockstep and random
 orders at a slack of 12 words stray up to 12.9 words from the rate and lose
-no block either, but the gathered order does. The runs quoted in this
-section other than ``make model`` leave the rule families out
-(``+rule_limit=0``).
+no block either, but the gathered order does. The runs quoted above other
+than ``make model`` leave the rule families out (``+rule_limit=0``). The runs
+at five to eight clients below include them.
+
+The sizes of section 7 come from searches at every client count from five
+to eight with the rule families, run with ``queue_depth`` raised a word or
+more at a time. Each step below runs the same sample at its client count:
+``Vdepth_search +clients=N +shards=S +random_cases=1000 +queue_depth=Q`` with
+``S`` of 2, 8, 16 and 20 at five to eight clients, so about 8,000 to 9,500
+cases, half of them in the rule families. The cases with loss count the
+rule families' share in brackets.
+
+.. table:: Write queue depth steps
+
+   =======  =====  =====  ===========  ==========  ===========  ==============================
+   Clients  Queue  Cases  Accumulator  Queue peak  Stall cases  Cases with loss (rule)
+   =======  =====  =====  ===========  ==========  ===========  ==============================
+   5        16     8,408  32 blocks    11 words    2,137        18 (18), 73 data blocks
+   5        17     8,102  32 blocks    12 words    412          none
+   5        18     8,408  21 blocks    12 words    53           none
+   6        16     7,819  32 blocks    13 words    3,368        484 (141), 3,221 blocks, 3,002
+                                                                data
+   6        18     7,819  32 blocks    13 words    1,033        15 (15), 42 data blocks
+   6        19     8,125  32 blocks    14 words    86           1 (1), 2 data blocks
+   6        20     8,125  27 blocks    14 words    24           none
+   7        16     8,204  32 blocks    13 words    4,943        1,772 (360), 39,069 blocks,
+                                                                32,877 data
+   7        20     8,204  32 blocks    15 words    127          1 (1), 4 data blocks
+   7        21     8,357  28 blocks    16 words    57           none
+   8        16     9,348  32 blocks    13 words    6,614        3,089 (652), 174,198 blocks,
+                                                                146,457 data
+   8        20     9,348  32 blocks    15 words    2,613        37 (37), 118 data blocks
+   8        21     9,501  32 blocks    16 words    526          9 (9), 16 data blocks
+   8        22     9,501  30 blocks    17 words    103          none
+   =======  =====  =====  ===========  ==========  ===========  ==============================
+
+At the release depth of 16 words every client count from five up loses blocks.
+At five clients only the rule families lose: the burst order on calendar R1
+and on refined calendars of its kind, with one large client and the one-slot
+clients close together, and one rate adaptation case in the gathered order.
+From 18 words at six clients on, every case with loss lies in the rule
+families, all of them in the burst order, in which every client is read in
+successive cycles on one bank while the others stay inside the rule. Outside
+the rule families the steps above lose nothing from 18 words at six clients
+and from 20 words at seven and eight.
+
+The chosen depths were then run over the whole enumeration at every client
+count, with 2,000 sampled and 2,000 random calendars in each run: one run a
+seed at five clients (``Vdepth_search +clients=5 +seed=K +queue_depth=18``,
+seeds 1 and 2), and at six, seven and eight clients the enumeration split
+into 2, 4 and 8 shards, each run with its own seed (``Vdepth_search
++clients=N +shards=S +shard=K +seed=K+1 +queue_depth=Q``, ``K`` from 0 to
+``S - 1``). Four clients are ``make model``. Each run took 5 to 13 minutes,
+four side by side. A run past the first shard repeats the named families and
+draws its own sampled, random and refined calendars.
+
+.. table:: Results with the sizes of section 7
+
+   =======  =====  ====  =======  ===========  ===========  ==========  ============  ===========
+   Clients  Queue  Runs  Cases    Accumulator  Accumulator  Queue peak  Stall cases   Cases with
+                                  in the rule  outside                  (most         loss
+                                  families     the rule                 cycles)
+   =======  =====  ====  =======  ===========  ===========  ==========  ============  ===========
+   4        16     1     11,856   26 blocks    21 blocks    10 words    202 (50)      none
+   5        18     2     27,672   24 blocks    23 blocks    13 words    128 (79)      none
+   6        20     2     30,180   30 blocks    21 blocks    14 words    46 (13)       none
+   7        22     4     63,845   28 blocks    20 blocks    18 words    89 (141)      none
+   8        23     8     133,194  29 blocks    25 blocks    19 words    362 (53)      none
+   =======  =====  ====  =======  ===========  ===========  ==========  ============  ===========
+
+The rule families of those runs give the figures below, each as cases,
+accumulator peak in blocks and queue peak in words. Every case stays inside
+the rule and none loses a block.
+
+.. table:: Rule families with the sizes of section 7
+
+   ==========  ==================  ==================  ==================  ==================
+   Family      5 clients           6 clients           7 clients           8 clients
+   ==========  ==================  ==================  ==================  ==================
+   Named       960, 24, 12         960, 30, 13         1,920, 20, 15       5,376, 26, 16
+   Refined     1,536, 24, 12       1,632, 20, 13       3,216, 28, 16       6,336, 29, 17
+   Gathered    10,906, 22, 12      12,007, 21, 14      25,833, 20, 14      53,803, 21, 17
+   Adaptation  128, 17, 9          136, 17, 10         268, 17, 12         528, 18, 14
+   Start-up    32, 16, 9           34, 16, 10          67, 17, 12          132, 16, 13
+   ==========  ==================  ==================  ==================  ==================
+
+No case at any client count reports an error: no queue or memory overflow,
+no word lost, and no framer of a rule family outside the rule. The words
+held by a client stood at most 7 words above the ``room`` threshold, and the
+rule families read within 4.00 words of the rate at five to eight clients
+(3.94 at four). One step below each chosen depth loses blocks or fills an
+accumulator (table above and section 7.1.5). At eight clients 22 words lost
+2 data blocks in each of two of the first four shards (runs stopped after
+10,357 to 11,517 cases each), in one case of the burst order each, on
+calendar R1 and on a refined calendar, and 23 words lose none in all eight
+shards.
+
+The two calendars of the loss reported at eight clients, read in the smooth
+order inside the rule with 30% idle blocks for 100,000 cycles
+(``+clients=8 +calendar=1102411111111111111153111171116111111111
++framer=smooth +slack=4 +limit=4 +idle=30 +cycles=100000``, and the same
+with ``7772777777777177077767777777747377777775``), lose 154 and 94 blocks
+with fixed lanes and 368 and 287 with random lanes at ``QUEUE_DEPTH`` 16,
+with about 4,400 to 4,900 stall cycles. At 23 words they lose none, peak at
+16 blocks and 12 queued words, and never stall.
 
 7.1.5 Sizes
 ~~~~~~~~~~~
@@ -946,27 +1115,47 @@ most one wrap in that window.
 
 .. table:: Sizes
 
-   ================  ==========  ======================================================
-   Size              Value       Derivation
-   ================  ==========  ======================================================
-   ``QUEUE_MARGIN``  9 words     Nine arrivals after the count seen. Exactly enough,
-                                 because 7 + 9 = ``QUEUE_DEPTH``
-   ``ROOM_MARGIN``   12 words    Ten arrivals after the count seen, two to spare. The
-                                 search found at most 7 words above the ``room``
-                                 threshold
-   ``QUEUE_DEPTH``   16 words    Peak of 10 words at four clients. ``queue_ready``
-                                 falls above 7 words, and the picker stalls
-   ``ACC_DEPTH``     32 blocks   Peak of 26 blocks at four clients with gathered reads
-                                 inside the request rule, 21 in the other families,
-                                 17 in start-up
-   ================  ==========  ======================================================
+   ================  ===================  ======================================================
+   Size              Value                Derivation
+   ================  ===================  ======================================================
+   ``QUEUE_MARGIN``  9 words              Nine arrivals after the count seen. Exactly enough,
+                                          because ``QUEUE_DEPTH - 9`` + 9 = ``QUEUE_DEPTH``
+   ``ROOM_MARGIN``   12 words             Ten arrivals after the count seen, two to spare. The
+                                          searches at every client count found at most 7 words
+                                          above the ``room`` threshold
+   ``QUEUE_DEPTH``   16, 18, 20, 22 and   The smallest depth at which the search of each client
+                     23 words at 4 to 8   count loses no block and fills no accumulator
+                     clients              (section 7.1.4). ``queue_ready`` falls above
+                                          ``QUEUE_DEPTH - 9`` words, and the picker stalls
+   ``ACC_DEPTH``     32 blocks            Peak of 26 blocks at four clients, 24 at five, 30 at
+                                          six, 28 at seven and 29 at eight, inside the request
+                                          rule, in the gathered order at four clients and the
+                                          burst order at five to eight
+   ================  ===================  ======================================================
 
-At four clients the current sizes lose no block in any case found, with 6
-blocks of accumulator to spare. At six and eight clients ``ACC_DEPTH`` 32 and
-``QUEUE_DEPTH`` 16 lose blocks in many cases, most of them in the
-enumeration, refinement and rate adaptation families, where the picker stalls
-on ``queue_ready`` for long stretches. Six and eight clients would need
-``QUEUE_DEPTH`` 24 or ``ACC_DEPTH`` 64, as far as the sampled runs reach.
+Neither margin depends on the depths or on the client count: both count
+cycles of the pipeline from a pick to its words, which is the same at every
+size. The queue check and the memory check of the model (section 7.1.4)
+passed in every case at every client count.
+
+A case that fills an accumulator is one block from a loss, because the model
+loses a block only when it finds the accumulator full. The depths are
+therefore chosen so that no case of the search reaches 32 blocks, which the
+sizes of release 1.0 also meet at four clients. At five clients 17 words lose
+no block in the whole search (13,836 cases) but fill the accumulator of the
+large client to 32 blocks in 9 rule cases, all of them in the burst order, and
+at seven clients 21 words do so in one rule case of the burst order, so 18 and
+22 words are taken. At six clients 19 words and at eight clients 22 words
+still lose blocks.
+
+The accumulators stay at 32 blocks. A deeper accumulator only absorbs the
+stalls on ``queue_ready`` that a deeper queue avoids (with ``ACC_DEPTH`` 64
+the picker still stalls in most cases, section 7.1.4), it costs 32 entries of
+67 bits for each client against one 256-bit word for each queue entry, and it
+must be a power of two, because the accumulator's write pointer wraps at its
+width. With ``QUEUE_DEPTH`` 16, ``ACC_DEPTH`` 32 loses blocks at every client
+count from five to eight: at five clients only with the framer inside the
+request rule, at six to eight clients inside and outside it.
 
 7.1.6 Testbench cases
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1017,13 +1206,57 @@ lockstep order needs the bank of the oldest queued word, which the testbench
 reads from the payload buffer. The burst, bank_runs and gathered orders need
 only the framer's own read counts and credit.
 
+A testbench elaborated at five to eight clients should run the cases below:
+for each count the case with the largest accumulator and the case with the
+largest queue in the runs of section 7.1.4 with the sizes of section 7, and
+at eight clients the two calendars of the reported loss. The accumulator
+cases read in the burst order inside the request rule (``+limit=4``) and
+need the demand test of section 7.1.3 at seven and eight clients to stay
+inside it. The queue cases read in the lockstep order outside the rule, at
+a slack of 12 words, except at six clients, where the largest queue comes
+from gathered reads at a gather level of two words inside the rule.
+
+.. table:: Worst cases for a testbench at five to eight clients
+
+   =======  ============================================  =========  =====  ======  ========  ========  =========================
+   Clients  Calendar                                      Order      Slack  Lanes   Phases    Case      Model result
+                                                                                              seed
+   =======  ============================================  =========  =====  ======  ========  ========  =========================
+   5        ``0000000000000000000000000000000012340000``  burst      4      Random  Wrap at   5507608   Accumulator 24, queue 12,
+                                                                                    200                 11 stall cycles
+   5        ``3242400222202142012244213202143122333230``  lockstep   12     Random  Random    30977500  Queue 13, accumulator 23,
+                                                                                                        79 stall cycles
+   6        ``0000000000000000000000000000000012345000``  burst      4      Random  Wrap at   2758211   Accumulator 30, queue 12,
+                                                                                    200                 7 stall cycles
+   6        ``5015530003500050400025253005040055522505``  gathered   4      Random  Set to    3381444   Queue 14, accumulator 21,
+                                                                                    255                 10 stall cycles
+   7        ``1000000023405000600000000000000000000000``  burst      4      Random  Wrap at   11009821  Accumulator 28, queue 15,
+                                                                                    200                 9 stall cycles
+   7        ``1032133445442404004644642451551013235204``  lockstep   12     Random  Random    30978229  Queue 18, accumulator 20,
+                                                                                                        141 stall cycles
+   8        ``0000000034001600250000000000000070000000``  burst      4      Random  Set to    19260231  Accumulator 29, queue 17,
+                                                                                    255                 6 stall cycles
+   8        ``0325724505572557175325355005205326653075``  lockstep   12     Random  Set to    320657    Queue 19, accumulator 18,
+                                                                                    255                 22 stall cycles
+   8        ``1102411111111111111153111171116111111111``  smooth     4      Random  Random    1         100,000 cycles, 30% idle
+                                                                                                        blocks: accumulator 16,
+                                                                                                        queue 12, no stall
+   8        ``7772777777777177077767777777747377777775``  smooth     4      Random  Random    1         As above: accumulator 15,
+                                                                                                        queue 12, no stall
+   =======  ============================================  =========  =====  ======  ========  ========  =========================
+
+Each replays with ``Vdepth_search +clients=N +calendar=... +lanes=random
++framer=ORDER +slack=S +residue=... +case_seed=SEED``, with ``+limit=4`` for
+the burst, gathered and smooth cases, ``+gather=2`` for the gathered one and
+``+idle=30 +cycles=100000`` for the last two. The model takes the sizes of
+section 7 for the client count.
+
 7.1.7 Limits of the search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The search is a sample. At four clients it enumerates the placement of the
-one-slot clients, but it samples the size and placement of the large client,
-random calendars and the framer orders. At six and eight clients it also
-samples the placement of the one-slot clients. It does not cover the
+The search is a sample. At every client count it enumerates the placement of
+the one-slot clients, but it samples the size and placement of the large
+client, random calendars and the framer orders. It does not cover the
 following:
 
 * RTL timing other than the model timing above. Write rule 5 of the model
@@ -1033,10 +1266,19 @@ following:
   rate adaptation is exercised with a framer 1% fast or slow instead.
 * Request orders other than the six above. Inside the request rule the
   search samples orders and does not prove that none is worse than the
-  gathered order at a gather level of two words, which is the worst found
-  in every rule family. Outside the rule it runs slacks of 2, 6 and 12 words
-  and no gathered reads.
-* The request rule at six and eight clients.
+  ones it runs. The worst found are the gathered order at a gather level of
+  two words at four clients and the burst order at five to eight clients,
+  which alone loses blocks one step below each chosen queue depth. Outside
+  the rule it runs slacks of 2, 6 and 12 words and no gathered reads.
+* A framer inside the rule by other means than the model's: the model reads
+  first, the earliest deadline first, within one lap of the clients and by
+  its demand test (section 7.1.3). The testbench's framer reads first only
+  within one lap (section 8.1), which at seven and eight clients lets the
+  gathered and burst orders of the model leave the rule.
+* Margin. The depths are the smallest without loss or a full accumulator
+  in the search. One word less loses blocks or fills an accumulator at five
+  to eight clients, and the largest accumulator in the rule families stands
+  2 to 4 blocks below 32 at six to eight clients.
 * Packet structure. An idle block is drawn at random for each block, and
   terminate and ordered-set blocks are treated as idle blocks.
 * More than 11 columns in successive cycles.
