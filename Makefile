@@ -163,14 +163,16 @@ CI_SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(CI_JOBS)
 
 # .ci/run makes these with -j and -k. The flow through placement is the
 # longest chain, so its targets come first and start first.
-ci: ci-flow check-floorplan scanshift ci-early ci-bench bench-cases lib-cases router-cases xcheck
+ci: ci-flow check-floorplan scanshift ci-early ci-bench bench-cases client-counts-ci lib-cases \
+    router-cases xcheck
 
 ci-bench:
 	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# Bench runs that must fail: a core clock slower than the lanes, a long run
-# that does not end in BENCH PASS, insertion at any accumulator level, and
-# gathered framer reads outside the request rule. Both scripts run the one
+# Bench runs that must fail: a core clock slower than the lanes, a framer
+# that reads large_client's clients 2% slow, a long run that does not end in
+# BENCH PASS, insertion at any accumulator level, and gathered framer reads
+# outside the request rule. Both scripts run the one
 # plain bench built here, and both run even when the first fails.
 CASE_BENCH_DIR := build/tb/cases
 CASE_BENCH     := $(CASE_BENCH_DIR)/obj/bench
@@ -185,6 +187,58 @@ bench-cases: $(CASE_BENCH)
 	CI_JOBS=$(CI_JOBS) BINARY=$(CASE_BENCH) sh tests/cases/bench_bad_inputs.sh || status=1; \
 	BINARY=$(CASE_BENCH) sh tests/cases/framer_rule.sh || status=1; \
 	exit $$status
+
+# ============================================================================
+# Client counts
+# ============================================================================
+
+# The large_client run (specification, section 8.2) on a bench built at each
+# NUM_CLIENTS from 4 to 8, each in its own folder at -O0 (CLIENT_OPT). Case a
+# is calendar A of the run with the lanes at +98.7 ppm and the core clock at
+# +102.2 ppm, case b calendar B at +30.3 and +75.8 ppm, and cases c and d
+# swap the offsets. The bench derives the calendar at fewer than eight
+# clients. Each run passes only when its last line is BENCH PASS and no line
+# reports a failure; the verdicts are printed together at the end.
+CLIENT_COUNTS     := 4 5 6 7 8
+CLIENT_DIR        := build/tb/clients
+CLIENT_OPT        ?= -O0
+CLIENT_BUILD_JOBS ?= $(CI_JOBS)
+CLIENT_JOBS       ?= $(CI_JOBS)
+CLIENT_US         ?= 45
+CLIENT_SEEDS      ?= 1
+CLIENT_CAL_A      := 1102411111111111111153111171116111111111
+CLIENT_CAL_B      := 7772777777777177077767777777747377777775
+CLIENT_ARGS_a     := +calendar=$(CLIENT_CAL_A) +lane_ppm=98.7 +core_ppm=102.2
+CLIENT_ARGS_b     := +calendar=$(CLIENT_CAL_B) +lane_ppm=30.3 +core_ppm=75.8
+CLIENT_ARGS_c     := +calendar=$(CLIENT_CAL_A) +lane_ppm=30.3 +core_ppm=75.8
+CLIENT_ARGS_d     := +calendar=$(CLIENT_CAL_B) +lane_ppm=98.7 +core_ppm=102.2
+
+# client_run COUNT,CASE,SEED,MICROSECONDS,BENCH: one run as one argument
+client_run = '$(1)$(2)_seed$(3) $(5) +test=large_client $(CLIENT_ARGS_$(2)) +run_us=$(4) +verilator+seed+$(3)'
+
+$(CLIENT_DIR)/%/obj/bench: design.json $(RTL) $(BENCH_MODELS) model/kavehlo_sar_model.sv \
+                           tb/kavehlo_sar_tb.sv tests/cases/bench_build.sh
+	CI_JOBS=$(CLIENT_BUILD_JOBS) BENCH_OPT=$(CLIENT_OPT) \
+	  sh tests/cases/bench_build.sh $(CLIENT_DIR)/$* tb/kavehlo_sar_tb.sv $*
+
+# The full set, outside CI: every count and case over CLIENT_US microseconds
+CLIENT_RUNS = $(foreach n,$(CLIENT_COUNTS),$(foreach c,a b c d,$(foreach s,$(CLIENT_SEEDS),\
+                $(call client_run,$(n),$(c),$(s),$(CLIENT_US),$(CLIENT_DIR)/$(n)/obj/bench))))
+
+.PHONY: client-counts client-counts-ci
+client-counts: $(foreach n,$(CLIENT_COUNTS),$(CLIENT_DIR)/$(n)/obj/bench) tests/cases/client_counts.sh
+	@CLIENT_JOBS=$(CLIENT_JOBS) sh tests/cases/client_counts.sh $(CLIENT_DIR)/runs $(CLIENT_RUNS)
+
+# The part in CI: cases a and b at eight clients and at four, over 16 us, in
+# which the first loss at eight clients shows by about 10 us. Four clients
+# run on the case bench of bench-cases, which is built at the default count.
+CLIENT_CI_RUNS = $(call client_run,8,a,1,16,$(CLIENT_DIR)/8/obj/bench) \
+                 $(call client_run,8,b,1,16,$(CLIENT_DIR)/8/obj/bench) \
+                 $(call client_run,4,a,1,16,$(CASE_BENCH)) \
+                 $(call client_run,4,b,1,16,$(CASE_BENCH))
+
+client-counts-ci: $(CASE_BENCH) $(CLIENT_DIR)/8/obj/bench tests/cases/client_counts.sh
+	@CLIENT_JOBS=$(CLIENT_JOBS) sh tests/cases/client_counts.sh $(CLIENT_DIR)/ci $(CLIENT_CI_RUNS)
 
 # The run-time library copies refuse a gate without its condition, a file
 # without gates, and a list without sequential libraries.

@@ -24,6 +24,19 @@ else
   exit 1
 fi
 
+# A framer 2% slow in large_client fills the large client past its high
+# threshold, so idles are deleted and its stream is carried below the rate
+# at which it was sent
+$BINARY +test=large_client +verilator+seed+1 +lane_ppm=98.7 +core_ppm=-20000 +run_us=20 \
+  > $work/slow_framer.log 2>&1 || true
+if grep -q 'client streams carried at .* below' $work/slow_framer.log &&
+   grep -q 'deleted while read at its share' $work/slow_framer.log; then
+  echo "PASS slow framer fails the group rate check of large_client"
+else
+  echo "FAIL slow framer not caught by large_client"
+  exit 1
+fi
+
 # make long-runs on the same bench, with a run name that the bench does not
 # know, so the run ends in BENCH FAIL
 if ${MAKE:-make} --no-print-directory long-runs LONG_DIR=$work LONG_BENCH=$BINARY LONG_RUNS=no_such_run \

@@ -3,21 +3,31 @@
 # bench_build.sh : quick build of the bench for the case runs
 # ----------------------------------------------------------------------------
 
-# Run from the repository root as bench_build.sh DIR TESTBENCH. It writes
-# DIR/obj/bench and DIR/build.log, with CI_JOBS jobs (all cores if unset).
-# The build is at -O0. Verilator puts the testbench's initial process into
-# one function of about 11 MB, which gcc takes about three minutes to
-# compile at -Os or -O1, while each case run takes seconds.
+# Run from the repository root as bench_build.sh DIR TESTBENCH [CLIENTS]. It
+# writes DIR/obj/bench and DIR/build.log, with CI_JOBS jobs (all cores if
+# unset). CLIENTS sets the NUM_CLIENTS of the design under test through the
+# bench's DUT_CLIENTS parameter; without it the design keeps its default of 4.
+# The build is at -O0, or at the level in BENCH_OPT (-Os is the level of the
+# long-run bench, Verilator's own). Verilator puts the
+# testbench's initial process into one function of about 11 MB, which gcc
+# takes about three minutes to compile at -Os or -O1, while each case run
+# takes seconds.
 set -e
 dir=$1
 bench=$2
+clients=$3
+opt=${BENCH_OPT:--O0}
 mkdir -p $dir
 rm -f $dir/obj/bench
 
+params=
+if [ -n "$clients" ]; then
+  params="-GDUT_CLIENTS=$clients"
+fi
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j ${CI_JOBS:-$(nproc)} \
-  -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' \
+  -MAKEFLAGS "OPT_FAST=$opt OPT_GLOBAL=$opt" $params \
   --top-module kavehlo_sar_tb -Mdir $dir/obj -o bench \
   rtl/macros/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv $files \
   model/kavehlo_sar_model.sv $bench > $dir/build.log 2>&1
