@@ -205,7 +205,7 @@ CLIENT_OPT        ?= -O0
 CLIENT_BUILD_JOBS ?= $(CI_JOBS)
 CLIENT_JOBS       ?= $(CI_JOBS)
 CLIENT_US         ?= 45
-CLIENT_SEEDS      ?= 1
+CLIENT_SEEDS      ?= 1 2 3
 CLIENT_CAL_A      := 1102411111111111111153111171116111111111
 CLIENT_CAL_B      := 7772777777777177077767777777747377777775
 CLIENT_ARGS_a     := +calendar=$(CLIENT_CAL_A) +lane_ppm=98.7 +core_ppm=102.2
@@ -221,7 +221,8 @@ $(CLIENT_DIR)/%/obj/bench: design.json $(RTL) $(BENCH_MODELS) model/kavehlo_sar_
 	CI_JOBS=$(CLIENT_BUILD_JOBS) BENCH_OPT=$(CLIENT_OPT) \
 	  sh tests/cases/bench_build.sh $(CLIENT_DIR)/$* tb/kavehlo_sar_tb.sv $*
 
-# The full set, outside CI: every count and case over CLIENT_US microseconds
+# The full set, outside CI: every count, case and seed over CLIENT_US
+# microseconds
 CLIENT_RUNS = $(foreach n,$(CLIENT_COUNTS),$(foreach c,a b c d,$(foreach s,$(CLIENT_SEEDS),\
                 $(call client_run,$(n),$(c),$(s),$(CLIENT_US),$(CLIENT_DIR)/$(n)/obj/bench))))
 
@@ -229,15 +230,22 @@ CLIENT_RUNS = $(foreach n,$(CLIENT_COUNTS),$(foreach c,a b c d,$(foreach s,$(CLI
 client-counts: $(foreach n,$(CLIENT_COUNTS),$(CLIENT_DIR)/$(n)/obj/bench) tests/cases/client_counts.sh
 	@CLIENT_JOBS=$(CLIENT_JOBS) sh tests/cases/client_counts.sh $(CLIENT_DIR)/runs $(CLIENT_RUNS)
 
-# The part in CI: cases a and b at eight clients and at four, over 16 us, in
-# which the first loss at eight clients shows by about 10 us. Four clients
-# run on the case bench of bench-cases, which is built at the default count.
+# The part in CI, over 16 us: cases a and b at eight clients, two seeds each,
+# both at four clients, case a at five and case d at seven. On the 1.0 RTL
+# each of these seeds loses blocks by about 11 us at eight and at seven
+# clients. Four clients run on the case bench of bench-cases, which is built
+# at the default count.
 CLIENT_CI_RUNS = $(call client_run,8,a,1,16,$(CLIENT_DIR)/8/obj/bench) \
-                 $(call client_run,8,b,1,16,$(CLIENT_DIR)/8/obj/bench) \
+                 $(call client_run,8,a,2,16,$(CLIENT_DIR)/8/obj/bench) \
+                 $(call client_run,8,b,2,16,$(CLIENT_DIR)/8/obj/bench) \
+                 $(call client_run,8,b,3,16,$(CLIENT_DIR)/8/obj/bench) \
+                 $(call client_run,7,d,2,16,$(CLIENT_DIR)/7/obj/bench) \
+                 $(call client_run,5,a,1,16,$(CLIENT_DIR)/5/obj/bench) \
                  $(call client_run,4,a,1,16,$(CASE_BENCH)) \
                  $(call client_run,4,b,1,16,$(CASE_BENCH))
 
-client-counts-ci: $(CASE_BENCH) $(CLIENT_DIR)/8/obj/bench tests/cases/client_counts.sh
+client-counts-ci: $(CASE_BENCH) $(foreach n,5 7 8,$(CLIENT_DIR)/$(n)/obj/bench) \
+                  tests/cases/client_counts.sh
 	@CLIENT_JOBS=$(CLIENT_JOBS) sh tests/cases/client_counts.sh $(CLIENT_DIR)/ci $(CLIENT_CI_RUNS)
 
 # The run-time library copies refuse a gate without its condition, a file

@@ -1101,7 +1101,11 @@ without a due request, which read ahead of the rate on purpose, so no window
 is open while they run. Among the bench runs that must fail, the calendar
 ``1002222022322222112232222202220032122223`` is read in gathered bank runs
 with a gather level of 8 words and a slack of 12 words, and the assertion
-must stop it. The same calendar read inside the rule must pass.
+must stop it. The same calendar read inside the rule must pass. A further run
+that must fail reads the clients of ``large_client`` (section 8.2) 2% slow,
+with ``core_clk`` at -20,000 ppm, so idles of the large client are deleted
+above its high threshold and its stream is carried below the rate at which it
+was sent.
 
 The scoreboard cuts each client's payload words back into 257b and 66b blocks
 with the reference model (sections 2.4 and 2.5) and compares them with the
@@ -1116,11 +1120,17 @@ and deletions are accepted only for a client that the run reads below its
 share, because no other fill reaches the high threshold. Every other lost,
 duplicated, reordered or altered block is an error, and so is a block that has
 not arrived within a bound set by the client's rate and its whole payload
-memory. The ``CLIENT_DELETED``, ``CLIENT_INSERTED`` and ``CLIENT_OVERFLOW``
-counters are compared with the scoreboard's counts.
+memory. A received block that was sent later than the one expected ends a run
+of missing blocks, which is reported once, with its length, its first block
+and the time that block was sent, and the stream is followed on from the
+received block. The ``CLIENT_DELETED``, ``CLIENT_INSERTED`` and
+``CLIENT_OVERFLOW`` counters are compared with the scoreboard's counts.
 
 The testbench takes ``NUM_CLIENTS`` and the words of each client from the reset
-high threshold and the table of section 3.8. Each run starts with every reset
+high threshold and the table of section 3.8. The design is elaborated with the
+``NUM_CLIENTS`` of the testbench parameter ``DUT_CLIENTS``, 4 unless a build
+sets it (``-GDUT_CLIENTS=N``, which ``tests/cases/bench_build.sh DIR TESTBENCH
+N`` passes), and the count read from the registers must equal it. Each run starts with every reset
 asserted at time zero and released after its minimum length (section 5.2), and
 ends with ``BENCH PASS`` only when no check failed. A watchdog ends a run that
 hangs. Every run also asserts that each lane clock period is longer than the
@@ -1256,6 +1266,19 @@ at 1.28 ns scaled by the stated offset, ``core_clk`` at 0.96 ns and ``hclk`` at
                                        has about 0.6 idles a cycle inserted until
                                        ``CLIENT_INSERTED`` saturates, holds, and counts again
                                        after a clear
+   large_client     +98.7 or  47,400   Four full lanes and calendars A and B alike, with one     3.5, 3.6, 3.8,
+                    +30.3              large client on the rest of the 40 slots and every other  3.9, 7.1, R1,
+                    ppm                client on one slot, at any ``NUM_CLIENTS`` from 4 to 8,   R3
+                                       from empty memories. Frames of 1 to 64 data blocks with
+                                       gaps of 1 to 35 blocks, about 30% idles; the framer in
+                                       the smooth order at each client's nominal words a core
+                                       cycle, with ``core_clk`` at +102.2 or +75.8 ppm, so
+                                       idles are inserted. ``CLIENT_OVERFLOW`` and
+                                       ``CLIENT_FILL`` of every client are read every
+                                       microsecond: any overflow, any missing or wrong block,
+                                       an underflow after 10 us, or the clients' streams
+                                       carried below the group rate fails the run, beside the
+                                       request rule assertion
    ===============  ========  =======  ========================================================  ==============
 
 The first twelve runs are the bench runs of the sign-off, and its bench,
@@ -1264,7 +1287,7 @@ every run for each mutant, so the sign-off allows them 40 s together. They
 took 43.1 s of simulation, 13.4 s of it in ``lock_loss`` and 1.8 s in
 ``reset_alone``, in a sign-off run of the design, bench, coverage and mutant
 checks at 3 threads beside a full sign-off at 4 threads on the same machine.
-The last five are the long runs, which are kept out of CI. ``make long-runs``
+The next five are the long runs, which are kept out of CI. ``make long-runs``
 builds the testbench with Verilator and makes them one at a time as part of
 ``make signoff``, and it fails when a run does not end in ``BENCH PASS``.
 The length of the first four is set by the overhead frame of 104.8 us. The
@@ -1288,6 +1311,127 @@ one CRC error a block, so ``LANE_CRC_ERRORS`` needs 65,535 blocks (84 us) of
 search. Insertion is held off at ``INSERT_LIMIT``, so a client of ordered
 sets read in every cycle gets at best about 0.6 idles a cycle (on 36 slots,
 against 0.5 on all 40), and ``CLIENT_INSERTED`` needs about 110,000 cycles.
+
+The last run, ``large_client``, holds the design at every ``NUM_CLIENTS``
+from 4 to 8 to Interface section 2.4: inside the request rule no block is
+lost, with every lane full at up to +/-100 ppm. It is kept out of
+``design.json`` and the sign-off, which build the design at its default
+count. ``make client-counts`` builds the testbench at each count, each in
+its own folder at ``-O0``, and makes four cases at each count with seeds 1
+to 3, each over 45 us from time zero (``CLIENT_SEEDS`` and ``CLIENT_US``
+change them). A run passes only when its last line before Verilator's own
+report is ``BENCH PASS`` and no line reports a failure, and the verdicts of
+all runs are printed together at the end. The cases are below. Cases a and
+b are the settings under which blocks were first seen lost at eight
+clients, and c and d swap their clock offsets.
+
+.. table:: Cases of large_client
+
+   ====  ============================================  =========  ==========
+   Case  Calendar at eight clients (A and B)           Lanes      Core clock
+   ====  ============================================  =========  ==========
+   a     ``1102411111111111111153111171116111111111``  +98.7 ppm  +102.2 ppm
+   b     ``7772777777777177077767777777747377777775``  +30.3 ppm  +75.8 ppm
+   c     as a                                          +30.3 ppm  +75.8 ppm
+   d     as b                                          +98.7 ppm  +102.2 ppm
+   ====  ============================================  =========  ==========
+
+The calendar is given by ``+calendar`` for eight clients, one large client
+and seven on one slot each. The client with the most slots is the large
+one, and ``+large=L`` gives that role to client ``L``, the two swapping
+their slots. Every slot of a client at or above ``NUM_CLIENTS`` then goes
+to the large client, which keeps its number when it is below
+``NUM_CLIENTS`` and is otherwise the last client. The calendars of the
+runs are therefore those below, each written to calendars A and B, with
+the large client on 41 - ``NUM_CLIENTS`` slots.
+
+.. table:: Calendars of large_client by client count
+
+   =======  ============================================  ============================================
+   Clients  Cases a and c (large client 1)                Cases b and d (last client large)
+   =======  ============================================  ============================================
+   4        ``1102111111111111111113111111111111111111``  ``3332333333333133033333333333333333333333``
+   5        ``1102411111111111111113111111111111111111``  ``4442444444444144044444444444444344444444``
+   6        ``1102411111111111111153111111111111111111``  ``5552555555555155055555555555545355555555``
+   7        ``1102411111111111111153111111116111111111``  ``6662666666666166066666666666646366666665``
+   8        ``1102411111111111111153111171116111111111``  ``7772777777777177077767777777747377777775``
+   =======  ============================================  ============================================
+
+The other plusargs of the run are ``+lane_ppm`` and ``+core_ppm``, the clock
+offsets (a positive offset is a faster clock), ``+frame`` and ``+gap``, the
+longest frame body and gap in blocks (64 and 35), ``+run_us`` (16),
+``+settle_us``, from which an underflow fails the run (10), and
+``+max_errors``, after which a failing run stops (10). The framer reads
+each client's nominal share in words a cycle of ``core_clk``, so in time it
+reads at the core clock's offset, 3.5 or 45.5 ppm faster than the lanes in
+cases a and b, and the fill of every client stays near its low threshold of
+16 words. The words read of every client stay within 1.31 words of the
+framer's rate over every window. The run reports the idle share that was
+sent (28.9% to 30.9% in the runs below), the group rate of client blocks,
+four lanes at their offset less one overhead column in 10,231, and the
+rates at which client blocks were sent and delivered over the window from
+the alignment to the end. Every block sent in the window must have been
+delivered or be still in flight, and their rate must reach the group rate
+within eight blocks of the window.
+
+``make client-counts-ci``, part of ``make ci``, makes eight of the runs
+over 16 us: cases a and b at eight clients with seeds 1 and 2 and seeds 2
+and 3, case d at seven clients with seed 2, case a at five clients and
+cases a and b at four, the last two on the case bench of ``make
+bench-cases``, which is built at the default count. On the RTL of release
+1.0 every run of ``make client-counts`` at four to six clients passes, and
+every run at eight fails. The first loss at eight clients is seen 9.3 to
+12.4 us into the run, and at 27.5 us with seed 1 of case b. At seven
+clients three of the twelve runs lose blocks, at 10.3 us (case d, seed 2)
+and about 26 us (case b, seed 1, and case c, seed 2). Every loss is in the
+large client. In the runs of cases a and b at eight clients over 100 us
+(seeds 1 and 2), ``CLIENT_OVERFLOW`` stops at 16 and 11 blocks, which are
+the blocks that the scoreboard finds missing (12 and 8) and the idles among
+them, which it counts as deleted (4 and 3). The first losses of case a,
+seed 1, are below.
+
+.. code-block:: text
+
+   BENCH FAIL 9944.585 ns: client 1: 2 blocks missing after 14297 blocks, from
+     1_10004f4eabbbefe0 sent at 9852.0 ns in column 6153, before 1_10004f50740ce37e
+   BENCH FAIL 10065.130 ns: client 1: CLIENT_OVERFLOW 2 at 10.07 us
+   client 1: CLIENT_OVERFLOW 3 at 11.06 us
+   client 1: CLIENT_OVERFLOW 16 at 14.06 us
+   client 1: CLIENT_FILL 16 to 23 words after 10.0 us, last underflow at 2049.4 ns,
+     reads within 1.31 words of the rate
+   large_client: 30.1% idle blocks sent; group rate 3125.00 Mblock/s, sent 3125.01,
+     delivered 3118.59, delivered or in flight 3124.85 over 98.3 us
+   client 1: 63944 words, 177996 blocks, 4 deleted, 96 inserted, 1164 underflows
+   client 1: 12 blocks missing
+
+The times below were measured on a machine shared with a placement and
+routing run, with one gcc job for each build unless stated.
+
+.. table:: Build and run times of large_client
+
+   ====================================  ==================================  ===========================
+   Step                                  ``-O0``, as ``make client-counts``  ``-Os``, as ``long-runs``
+   ====================================  ==================================  ===========================
+   Build of one count                    110 to 119 s, 69 s at 4 jobs        297 s at 3 jobs, 369 s CPU
+   Run over 16 us at eight clients       14 to 19 s                          2.7 s
+   Run over 45 us at eight clients       36 to 45 s                          7.8 s
+   Run over 100 us at eight clients      95 s                                16 to 19 s
+   ``make client-counts``, 60 runs       11 min 42 s at ``-j4``, 44 min of   --
+                                         CPU
+   ``make client-counts-ci``, 8 runs     2 min 23 s at ``-j4`` from an       --
+                                         empty folder, 9 min of CPU
+   ====================================  ==================================  ===========================
+
+A build at ``-Os`` saves about 0.7 s of CPU a simulated microsecond and
+costs about four minutes more of CPU, nearly all in one gcc job, so it pays
+only beyond about 400 us of runs a count. The full set runs 540 us a count,
+where both levels take about the same wall time on four cores, and the CI
+part at most 64 us a count, so the targets build at ``-O0``
+(``CLIENT_OPT=-Os`` changes it). Of the 9 minutes of CPU of ``make
+client-counts-ci``, about 2 minutes are the case bench, which ``make
+bench-cases`` builds in any case. The rest is about 5.5 minutes of builds
+at five, seven and eight clients and about 2 minutes of runs, all beside
+the flow, whose chain of 13.5 minutes sets the length of CI.
 
 8.3 Limits of the testbench
 ---------------------------
@@ -1410,6 +1554,51 @@ about 10 s of the run. A run that has already failed skips them. Three
 misses in a row on one lock would need a fourth frame, so the branch of the
 miss count that drops lock (two lines of ``oh_lock``) is reached only by the
 long runs. Scan and test mode are held off.
+
+``large_client`` samples the design at other client counts; it does not
+prove them. On the RTL of release 1.0 the losses at eight clients come in
+clusters about 13 us apart (9 to 14, 25 to 28 and 38 to 41 us into the
+runs), which is both the period of the residue wraps of a one-slot client
+and that of the overhead columns, and whether a run loses blocks in a
+cluster depends on its traffic. Over 16 us, 5 of 8 seeds of case a and 7
+of 8 of case b lose blocks. The other three seeds of case a lose nothing
+up to 45 us either, while seed 1 of case b loses blocks at 27.5 us. The
+full set therefore runs three seeds of each case and CI four runs at eight
+clients, and a passing run of a fixed design shows only that those traffic
+samples lose nothing. The run does not cover the following:
+
+* Calendars other than those of the table above, with the one-slot
+  clients elsewhere or with more than one large client, and unassigned or
+  discarded slots. Every slot is valid, and calendars A and B are the same,
+  so no calendar switch is run.
+* Framer orders other than the smooth order. The request rule assertion is
+  kept, but the framer stays within 1.31 words of its rate, far inside the
+  limit of 4 words, so the gathered and bank-run orders of ``write_queue``
+  and ``bank_runs`` are run at four clients only.
+* A framer slower than the lanes, apart from the run that must fail:
+  every case inserts idles, and none deletes them.
+* Lane offsets other than the two pairs, skew beyond 21 blocks, lock
+  loss, resets or realignment during the run, invalid blocks and clients of
+  ordered sets only. ``CLIENT_DELETED`` and ``CLIENT_INSERTED`` are
+  compared with the scoreboard as in the other runs, but not driven to
+  their thresholds beyond the low one.
+* More than 45 us. CI, over 16 us, reaches only the first cluster of
+  losses, and the full set the first three.
+* Underflows in the first 10 us, while the memories fill from empty by
+  insertion, and the exact time of a loss. ``CLIENT_OVERFLOW`` is read once
+  a microsecond, so the time it reports is the sample's, and the
+  scoreboard sees a missing block only when the next block of its client
+  arrives, about 0.1 us after the loss. Idles are compared by count, so a
+  lost idle is counted as a deletion and fails the run through the
+  deletion check and ``CLIENT_OVERFLOW``, not as a missing block.
+* The rate check counts the blocks still in flight at the end of the
+  window as carried. Their age is bounded only by the delivery bound of
+  section 8.1, so a design that held back part of a stream for less than
+  that bound would pass it; the scoreboard and the delivery bound catch
+  the blocks themselves.
+* The design inside, beyond what the ports show. The accumulator and queue
+  levels at other client counts come from the depth search (section 7.1),
+  not from this run.
 
 9. Floorplan
 ============
