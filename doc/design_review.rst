@@ -420,8 +420,11 @@ The fifth layout (runs 2026-12-26-l) gave the findings below.
 The review of release 1.0 (commit ``030317f``) read its README, release
 notes, run records, constraints, floorplan and repair stages, hand-off
 reports and layout picture, and rebuilt the release once from a clean
-clone with ``make signoff``. Its findings are below. They are taken up
-together in release 1.1, on the frozen RTL, outline and targets.
+clone with ``make signoff``. Its findings are below. Findings E1 to E8 are
+taken up together in release 1.1, on the frozen RTL, outline and targets.
+Finding E9 came later from bench runs at other client counts. Its fix
+changes the RTL at five to eight clients only, and the synthesized netlist
+at four clients stays that of release 1.0.
 
 .. list-table:: Review of release 1.0
    :header-rows: 1
@@ -471,4 +474,9 @@ together in release 1.1, on the frozen RTL, outline and targets.
      - ``make signoff`` from a clean clone of ``c2a021b`` rebuilt every stage of records l and n with their figures, and the seven committed views equalled the rebuilt ones. Release 1.1 must keep that property.
      - Minor
      - Every stage of 1.1 runs at its fixed thread count from committed files, and the README gives the time of a clean ``make signoff`` (about 7.5 hours here, the views and sign-off run at ``THREADS=8``).
-     - Record o: the rebuild gave record l's figures through the shift repair and global route's congestion, and differed a little from global route's total negative slack on (-2,891.5 against -2,887.6 ps) and in the detailed router's passes (43,080 against 42,913 violations in the first), so exact repetition of the global route at 8 threads is not shown here; the release run of 1.1 still to come
+     - Record o: the rebuild gave record l's figures through the shift repair and global route's congestion, and differed a little from global route's total negative slack on (-2,891.5 against -2,887.6 ps) and in the detailed router's passes (43,080 against 42,913 violations in the first), so exact repetition of the global route at 8 threads is not shown here. Record q: the 1.1 flow rebuilt from an empty build folder gave record p's figures through the shift repair, but its global route differed (M2 to M7 usage 29.41% against 29.42%, worst setup before repair -33.8 against -78.0 ps on the platform's values), so global route at 8 threads does not repeat and a rebuild gives a block of its own from there (open); the release run of 1.1 still to come
+   * - E9
+     - At ``NUM_CLIENTS`` 8, with client 1 on 33 slots of calendar ``1102411111111111111153111171116111111111`` and the six others on one slot each, four lanes full at +98.7 ppm and the framer reading each client at its rate in the smooth order at +102.2 ppm, inside the request rule, client 1's accumulator discards data blocks about 10 us into the run (``CLIENT_OVERFLOW`` 16 in 100 us, 12 data blocks missing). ``ACC_DEPTH`` 32 and ``QUEUE_DEPTH`` 16 were fixed for every ``NUM_CLIENTS``, although the depth search of specification section 7.1.5 found that they lose blocks at six and eight clients.
+     - Serious
+     - Each size that depends on the client count is a package function of ``NUM_CLIENTS``, and the widths derived from it follow. The write queue holds 16, 18, 20, 22 and 23 words at four to eight clients, the smallest depth with which the depth search inside the request rule, run at each count, loses no block and fills no accumulator. ``ACC_DEPTH`` stays 32 and the margins are unchanged. The model's rule framer gained a demand test, without which it left the rule at seven and eight clients. The sizes at four clients are those of release 1.0 (specification, section 7).
+     - Bench test ``large_client`` (specification, section 8.2): on the release 1.0 RTL every run of ``make client-counts`` at eight clients and 3 of 12 at seven lost blocks, and with the fix all 60 runs at four to eight clients passed; ``make client-counts-ci`` in CI. Synthesis at four clients gave ``1_synth.v`` and ``1_synth.odb`` byte for byte equal to those of the release 1.0 RTL (md5 ``66cbe15a`` and ``1fdffe92``). Sign-off of the release that carries it still to come

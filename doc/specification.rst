@@ -1369,10 +1369,13 @@ received block. The ``CLIENT_DELETED``, ``CLIENT_INSERTED`` and
 ``CLIENT_OVERFLOW`` counters are compared with the scoreboard's counts.
 
 The testbench takes ``NUM_CLIENTS`` and the words of each client from the reset
-high threshold and the table of section 3.8. The design is elaborated with the
-``NUM_CLIENTS`` of the testbench parameter ``DUT_CLIENTS``, 4 unless a build
-sets it (``-GDUT_CLIENTS=N``, which ``tests/cases/bench_build.sh DIR TESTBENCH
-N`` passes), and the count read from the registers must equal it. Each run starts with every reset
+high threshold and the table of section 3.8, and the count read from the
+registers must equal the testbench parameter ``DUT_CLIENTS`` (4). The
+committed testbench elaborates the design at its default count and overrides
+none of its parameters, as the sign-off's design check requires. A build at
+another count (``tests/cases/bench_build.sh DIR TESTBENCH N``) sets
+``DUT_CLIENTS`` to N and compiles a copy of the testbench in its own folder
+whose design instance takes ``NUM_CLIENTS`` from it. Each run starts with every reset
 asserted at time zero and released after its minimum length (section 5.2), and
 ends with ``BENCH PASS`` only when no check failed. A watchdog ends a run that
 hangs. Every run also asserts that each lane clock period is longer than the
