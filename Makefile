@@ -69,9 +69,13 @@ endef
 $(STAMPS)/1_synth: FORCE
 	$(call stamp,$(RTL) flow/config.mk flow/synth_memories.tcl constraints/func.sdc,$(DONT_USE))
 
+# ORFS appends to an existing vars.tcl, which clean_synth keeps, so a second
+# synthesis in one build folder wrote every variable twice. That changes the
+# hash of vars.tcl in every stage's stamp and runs the whole flow again.
 $(BUILD)/1_synth.odb: $(STAMPS)/1_synth
 	$(ORFS_MAKE) clean_synth
 	$(ORFS_MAKE) synth
+	rm -f $(OBJECTS)/vars.tcl $(OBJECTS)/vars.sh $(OBJECTS)/vars.gdb
 	PRESERVE_PATHS=1 $(ORFS_MAKE) vars
 	cp $(OBJECTS)/vars.tcl $(BUILD)/vars.tcl
 	cp $(RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
