@@ -36,6 +36,7 @@ that the detailed router left.
    2026-12-26-n  4        ECO, sign-off run     +5.2      0         +7.1           n/a       0    31,229 with macros
    2026-12-27-o  4        Detailed route        -11.2     -0.084    +6.5           0         0    31,428 with macros
    2026-12-27-p  4        Global route          +3.1      0         +8.2           0         n/a  30,913 with macros
+   2026-12-28-q  4        Global route          +5.1      0         +8.5           0         n/a  30,914 with macros
    ============  =======  ====================  ========  ========  =============  ========  ===  ==================
 
 Records a and b were made while the RTL units were still being integrated,
@@ -58,4 +59,6 @@ release 1.1, timed with its OpenRCX SPEF by the flow's own constraints
 run; hold is the worst func endpoint at FF. Record p is the flow of
 release 1.1 to global route, its setup on the measured layer capacitance
 of ``flow/route_rc.tcl`` (the flow's own bridge bound, -3.3 ps, left out)
-and its hold on the platform's values.
+and its hold on the platform's values. Record q is the same flow rebuilt from an
+empty build folder, with the same measures; its detailed route was
+stopped in its second pass.
