@@ -124,11 +124,17 @@ endpoint is again the flow's own bound on ``u_reg_bridge/br_rdata[0]``
 =================
 
 The detailed route started from ``7_grt.odb`` at 6 threads. Its first
-pass ended with 42,198 violations (record o 43,080) after about 75
-minutes, and its memory stood at 40 to 42 GB through the second pass.
-The run was stopped in the second pass, at about 70% and 23,272
-violations (record o's second pass ended at 6,812), so ``7_route.odb``
-was not written and the detailed route of this block is still to come.
+pass ended with 42,198 violations after about 75 minutes and its second
+with 6,879, against 43,080 and 6,812 in record o, with 40 to 42 GB of
+memory throughout. Both passes took longer than in record o (about 2 h
+25 min for the two, where record o finished all eight in 1 h 36 min). The
+run was stopped 2 h 39 min in, in its third pass at about 40% and 6,122
+violations, so ``7_route.odb`` was not written and the detailed route of
+this block is still to come. Why the router was slower here has not been
+traced. Beside its first pass ran two syntheses at 4 threads, the
+sign-off's mutant check at 3 jobs and three bench builds, and beside the
+second only short bench runs at 2 jobs, on a new machine of 15 cores.
+
 With the build folder kept, the next run repeats it from ``7_grt.odb``,
 whose stamp is unchanged. From an empty folder the flow runs again from
 synthesis and, since global route does not repeat, gives a block of its

@@ -61,4 +61,4 @@ release 1.1 to global route, its setup on the measured layer capacitance
 of ``flow/route_rc.tcl`` (the flow's own bridge bound, -3.3 ps, left out)
 and its hold on the platform's values. Record q is the same flow rebuilt from an
 empty build folder, with the same measures; its detailed route was
-stopped in its second pass.
+stopped in its third pass.
