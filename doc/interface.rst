@@ -28,7 +28,10 @@ Each lane ``N`` (0 to 3) has the ports below. Lane 0 is the northernmost.
 
 A block is taken on every rising edge of the lane clock. There is no valid
 signal and no back pressure. The inputs are captured 576 ps after the lane
-clock edge at the latest (45% of the period).
+clock edge at the latest (45% of the period). After ``lane_rst_nN`` rises,
+the first block taken is the one at the ninth rising edge of ``lane_clkN``,
+or the tenth when the release falls close to an edge (specification,
+section 5.2).
 
 1.2 Framer port
 ---------------
@@ -141,7 +144,10 @@ committed at the request's cycle 1, and underflow otherwise.
 ---------
 
 ``fr_ready`` is low while the core domain is in reset and for four core
-cycles after the synchronized reset is released. A core reset empties every
+cycles after the synchronized reset is released: it falls at the third or
+fourth ``core_clk`` edge after ``core_rst_n`` falls, and rises at the eighth
+edge after ``core_rst_n`` rises, or the ninth when the release falls close
+to an edge. A core reset empties every
 client, so the first requests after it get underflow until words arrive.
 
 2.4 Request rule
@@ -199,8 +205,9 @@ queue waits for that bank.
 3.1 Transfers
 -------------
 
-The slave answers the registers at 0x000 and 0x004 with no wait state. A
-core register (from 0x010) is reached through the register bridge: the
+The slave answers the addresses 0x000 to 0x00C with no wait state. A
+core register, and any other address from 0x010 up, is reached through the
+register bridge: the
 slave inserts wait states until the core has performed the access. An
 access of a size other than a word gets the two-cycle ERROR response and
 has no effect.
@@ -215,7 +222,12 @@ has no effect.
    Word access to a core register, core in reset        ERROR, two cycles
    Core reset while the access waits                    ERROR, two cycles
    Access of another size                               ERROR, two cycles
-   Unlisted address                                     OKAY, read data zero, write ignored
+   Word access to 0x008 or 0x00C (unlisted)             OKAY, no wait state, read data zero, write
+                                                        ignored
+   Word access to an unlisted address from 0x010 up     As a core register: OKAY, read data zero,
+                                                        write ignored, after 6 to 8 wait states;
+                                                        ERROR, two cycles, while the core is in
+                                                        reset
    ===================================================  ===========================================
 
 3.2 Configuration in mid-traffic
@@ -249,8 +261,8 @@ section 2.3). Blocks before it go by the old calendar, blocks after it by the
 new one, on all four lanes alike, whatever the skew between the lanes.
 
 A lane whose ``laneN_lock`` falls, or whose reset is asserted, loses
-overhead lock at once. The group then loses alignment, ``IRQ_STATUS`` bits
-0 to 3 and 4 are set, and no block reaches any client until all four lanes
+overhead lock at once. The group then loses alignment, the lane's bit of
+``IRQ_STATUS`` 3:0 and bit 4 are set, and no block reaches any client until all four lanes
 have passed their next frame start together. Blocks of the columns read
 before the loss are delivered, blocks after it are not, and no block is
 ever delivered to a wrong client or out of order.

@@ -141,8 +141,9 @@ The calendar in use is taken from the C bit of the aligned markers. When the
 markers of one overhead frame, as they leave the deskew buffers, all carry a
 C value that differs from the calendar in use, the new calendar applies from
 the first data block after that marker. Markers that disagree with each
-other leave the calendar unchanged. After alignment is gained, the first
-aligned marker sets the calendar in use.
+other leave the calendar unchanged. The calendar in use is A after a core
+reset and is kept through a loss of alignment. The first aligned markers
+change it by the same rule.
 
 2.4 257b blocks
 ---------------
@@ -203,7 +204,8 @@ PHY and group numbers are not taken into ``LANE_INFO``. Its C bit still
 counts for the calendar as section 2.3 describes. Markers
 at other positions are ignored while locked. A wrong CRC during the search is
 counted too. Lock is also lost, at once, when ``laneN_lock`` is low or the
-lane is in reset.
+lane is in reset. While ``laneN_lock`` is low the lane's blocks are not
+searched and no CRC error is counted.
 
 The PHY number, group number and C bit of the last marker with a correct CRC
 are reported in ``LANE_INFO``.
@@ -211,15 +213,19 @@ are reported in ``LANE_INFO``.
 3.3 Deskew
 ----------
 
-Each lane writes every block, from the first block after its overhead lock,
-into its deskew buffer: one ``fakeram7_64x256`` holding four 64-bit payloads
+Each lane writes every block into its deskew buffer, from the marker that
+gives it overhead lock, which is its first frame start after a restart: one ``fakeram7_64x256`` holding four 64-bit payloads
 a word, with the sync headers in a 64 x 8 flop array. The buffer holds 256
 blocks. After a restart, each lane records the buffer address of its first
 expected frame start. When all four lanes are locked and have recorded one,
 the four reads start together at the recorded addresses, and from then on
 one column of four blocks, one from each lane, is read in each cycle in
 which all four lanes hold a block. The columns therefore arrive in lockstep,
-with the markers of one overhead frame in one column.
+with the markers of one overhead frame in one column. A column is read only
+once every lane also holds the block after it in a complete buffer word, so
+while a lane clock is stopped up to five columns that all four lanes have
+delivered wait until it runs again, and a loss of alignment meanwhile drops
+them.
 
 The buffer absorbs at least 240 blocks (307 ns) between the earliest and
 the latest lane. Alignment is lost, and the deskew restarts, when a lane
@@ -278,6 +284,10 @@ Each pick adds one bit to the client's residue count. After a pick that
 brings a client's residue to 256 bits, the picker leaves the next cycle
 empty, in which the gearbox writes the second word.
 
+A pick needs four blocks and a word 256 bits. A client's last one to three
+blocks, and the bits of its stream that do not yet fill a word, wait until
+its next blocks arrive.
+
 While a client's payload fill is below its low threshold, one idle block is
 inserted in a pick whose blocks 0 to 2 hold an idle, terminate or
 ordered-set block. The picker reads this from the insertion flags of the
@@ -297,8 +307,12 @@ every cycle, and the accumulators would fill and discard data blocks
 The fill flags are registered in the payload buffer and again in the picker,
 so the decision acts on fill that is up to four cycles old. The fill moves by
 at most two words a cycle (section 3.8), so by at most eight words in that
-time, and the thresholds stand at least eight words inside both ends of the
-client's memory.
+time. The low threshold must therefore be at least 8 words. The high
+threshold must be at most the client's words less 24, its reset value
+(section 4): ``room`` (``ROOM_MARGIN`` 12) stops a client's picks before
+its fill passes a higher threshold, so no idle is deleted and the
+accumulator discards data blocks instead when the framer reads the client
+slower than its blocks arrive.
 
 A client that the framer does not read fills its memory, loses ``room``,
 and is no longer picked. Its accumulator then fills and its blocks are
@@ -337,7 +351,7 @@ When 256 is not a multiple of ``NUM_CLIENTS``, the rows from
 The high threshold at reset is the client's words less 24 (section 4).
 
 Words from the gearbox enter a write queue of ``QUEUE_DEPTH`` entries, 16 to
-22 by client count (section 7), and are given their bank and row as they
+23 by client count (section 7), and are given their bank and row as they
 enter. A client head is a queued word with no older queued word of its own
 client. In each cycle a framer read takes its bank, and each bank that is not
 read is written with its oldest client head. In a cycle without a read, a bank
@@ -390,7 +404,10 @@ cycle of a core reset it can still carry the word of a read in flight, with
 
 The registers are reached over the AHB-Lite port. Only 32-bit accesses are
 supported, and an access of another size is answered with ERROR. Unlisted
-addresses read zero and ignore writes. Registers from 0x010 up lie in the
+addresses read zero and ignore writes: 0x008 and 0x00C answer with no wait
+state, and every unlisted address from 0x010 up goes through the register
+bridge like a core register. Bits that the map does not name read 0 and
+ignore writes. ``LANE_INFO`` resets to 0. Registers from 0x010 up lie in the
 core domain. An access to one of them while the core domain is in reset,
 including one already waiting when the reset starts, is answered with the
 two-cycle ERROR response. A write that meets a core reset may or may not
@@ -405,7 +422,7 @@ either way.
    0x000       ``ID``                  RO      0x4B534152
    0x004       ``BRIDGE_STATUS``       RO      0: core domain in reset
    0x010       ``STATUS``              RO      3:0 lanes locked, 7:4 lanes in reset, 8 aligned, 9 calendar in use (1 for B)
-   0x014       ``IRQ_STATUS``          W1C     3:0 lane lock lost, 4 alignment lost, 5 calendar switched, 6 client overflow, 7 CRC error
+   0x014       ``IRQ_STATUS``          W1C     3:0 lane lock lost, 4 alignment lost, 5 calendar in use changed, 6 client overflow, 7 CRC error
    0x018       ``IRQ_ENABLE``          RW      Bits as ``IRQ_STATUS``, reset 0
    0x020 + 4l  ``LANE_INFO[l]``        RO      7:0 PHY number, 27:8 group number, 28 C
    0x030 + 4l  ``LANE_CRC_ERRORS[l]``  WC      15:0 count
@@ -423,7 +440,10 @@ on a write of any value.
 ``l`` is the lane (0 to 3), ``c`` the client (0 to ``NUM_CLIENTS - 1``) and
 ``s`` the group slot (0 to 39). The reset thresholds are 16 words (low) and
 the client's words minus 24 (high), which section 3.8 gives for each client
-count. ``ahb_irq`` is high while any bit of
+count. The legal range of ``CLIENT_THRESH`` is a low threshold of at least 8
+words and a high threshold of at most the client's words minus 24 (section
+3.6). Bit 5 of ``IRQ_STATUS`` is set whenever four agreeing C bits change
+the calendar in use, the first aligned markers included (section 2.3). ``ahb_irq`` is high while any bit of
 ``IRQ_STATUS`` is set with its enable, and follows the core state within
 four hclk cycles.
 
@@ -475,8 +495,10 @@ in-reset flag.
                        every running                                    both sides before it is read again,
                        lane clock and hclk                              ``fr_ready`` falls, and core register
                                                                         accesses get ERROR
-   ``ahb_hresetn``     8 hclk cycles        AHB slave and hclk side     An access in progress is abandoned; the
-                                            of the bridge               core registers keep their values
+   ``ahb_hresetn``     8 hclk cycles        AHB slave and hclk side     An access in progress is abandoned, and
+                                            of the bridge               a write may or may not have been
+                                                                        performed. The core registers are not
+                                                                        reset
    ==================  ===================  ==========================  ==========================================
 
 ``ahb_hresetn`` is synchronous to hclk, as AMBA requires, and is used
@@ -530,10 +552,12 @@ clock.
    starting during it or at either edge       cleared once its clock runs                     flag has fallen
    =========================================  ==============================================  =========================================
 
-A lane clock may therefore stop and start at any time. In a unit simulation
-of the lane receiver, which is not part of the sign-off, the read side ran
-again at most 13 lane cycles after the last release or the restart of the
-lane clock. While its read side is held a lane delivers no block, shows as
+A lane clock may therefore stop and start at any time. After
+``lane_rst_nN`` rises, the first block taken is the one at the ninth rising
+edge of ``lane_clkN``, or the tenth when the release falls close to an edge:
+four edges pass the reset synchronizer and its retiming flops, the lane's
+flag falls at the fifth edge after them, and the block captured at that
+edge is the first written. While its read side is held a lane delivers no block, shows as
 in reset in ``STATUS``, and is not locked, so the group does not align. A
 lane whose clock is stopped through a core reset therefore shows as in reset
 until its clock has run again. The 8 cycles of every running lane clock in
@@ -1568,7 +1592,8 @@ change them). A run passes only when its last line before Verilator's own
 report is ``BENCH PASS`` and no line reports a failure, and the verdicts of
 all runs are printed together at the end. The cases are below. Cases a and
 b are the settings under which blocks were first seen lost at eight
-clients, and c and d swap their clock offsets.
+clients on the RTL of release 1.0 (run record 2026-12-27-large-client), and
+c and d swap their clock offsets.
 
 .. table:: Cases of large_client
 
@@ -1623,31 +1648,7 @@ within eight blocks of the window.
 over 16 us: cases a and b at eight clients with seeds 1 and 2 and seeds 2
 and 3, case d at seven clients with seed 2, case a at five clients and
 cases a and b at four, the last two on the case bench of ``make
-bench-cases``, which is built at the default count. On the RTL of release
-1.0 every run of ``make client-counts`` at four to six clients passes, and
-every run at eight fails. The first loss at eight clients is seen 9.3 to
-12.4 us into the run, and at 27.5 us with seed 1 of case b. At seven
-clients three of the twelve runs lose blocks, at 10.3 us (case d, seed 2)
-and about 26 us (case b, seed 1, and case c, seed 2). Every loss is in the
-large client. In the runs of cases a and b at eight clients over 100 us
-(seeds 1 and 2), ``CLIENT_OVERFLOW`` stops at 16 and 11 blocks, which are
-the blocks that the scoreboard finds missing (12 and 8) and the idles among
-them, which it counts as deleted (4 and 3). The first losses of case a,
-seed 1, are below.
-
-.. code-block:: text
-
-   BENCH FAIL 9944.585 ns: client 1: 2 blocks missing after 14297 blocks, from
-     1_10004f4eabbbefe0 sent at 9852.0 ns in column 6153, before 1_10004f50740ce37e
-   BENCH FAIL 10065.130 ns: client 1: CLIENT_OVERFLOW 2 at 10.07 us
-   client 1: CLIENT_OVERFLOW 3 at 11.06 us
-   client 1: CLIENT_OVERFLOW 16 at 14.06 us
-   client 1: CLIENT_FILL 16 to 23 words after 10.0 us, last underflow at 2049.4 ns,
-     reads within 1.31 words of the rate
-   large_client: 30.1% idle blocks sent; group rate 3125.00 Mblock/s, sent 3125.01,
-     delivered 3118.59, delivered or in flight 3124.85 over 98.3 us
-   client 1: 63944 words, 177996 blocks, 4 deleted, 96 inserted, 1164 underflows
-   client 1: 12 blocks missing
+bench-cases``, which is built at the default count.
 
 The times below were measured on a machine shared with a placement and
 routing run, with one gcc job for each build unless stated.

@@ -62,3 +62,8 @@ of ``flow/route_rc.tcl`` (the flow's own bridge bound, -3.3 ps, left out)
 and its hold on the platform's values. Record q is the same flow rebuilt from an
 empty build folder, with the same measures; its detailed route was
 stopped in its third pass.
+
+Record 2026-12-27-large-client holds testbench runs only, with no layout
+run: ``large_client`` at four to eight clients on the RTL of release 1.0,
+which lost blocks at seven and eight clients, and on the RTL whose sizes
+follow ``NUM_CLIENTS``, where every run passes.
