@@ -60,12 +60,56 @@ written in about 5 minutes. The GDS of ``6_final`` was not made. The picture sho
 .. image:: 2026-12-28-r.png
    :width: 480
 
-3. Still to come
+3. Timing of 6_final
+====================
+
+``signoff run signoff/kavehlo_sar.toml --only timing -D layout=6_final
+--out build/signoff/timing_r`` timed ``6_final`` with the sign-off's own
+extraction, one corner a session. The func corners had ended when this
+record was written; the shift corners and the run's verdict had not. The
+worst slacks below are read from its ``setup.rpt``, ``hold.rpt`` and
+``max_slew.rpt`` of func mode.
+
+.. table:: Func mode on 6_final, sign-off timing
+
+   ==========  ==============  ==============  ===============================
+   Corner      Worst setup     Worst hold      Max slew (320 ps)
+   ==========  ==============  ==============  ===============================
+   SS          +19.9 ps        +28.7 ps        2 pins over, 354.0 ps the worst
+   TT          +112.5 ps       +14.9 ps        met, 245.3 ps the worst
+   FF          +151.9 ps       +3.1 ps         met, 250.2 ps the worst
+   ==========  ==============  ==============  ===============================
+
+.. code-block:: text
+
+   0.0199 Endpoint: g_client[2].u_client_acc/g_bank[0].g_row[2].u_gate/u_icg_clone1
+          Startpoint: u_xbar/xb_block[546]$_DFF_P_                                     setup, SS
+   0.0031 Endpoint: g_deskew[3].u_deskew/g_header[46].header_entry[5]$_DFF_P_          hold, FF
+   g_deskew[0].u_deskew/u_sram/hold_func_329016850/A    0.320000    0.354020   -0.034020 (VIOLATED)
+   g_deskew[0].u_deskew/_7061_/Y                        0.320000    0.351113   -0.031113 (VIOLATED)
+
+Before any ECO the block already has +19.9 ps of ``core_clk`` setup at SS,
+against +5.1 ps on the measured values of global route and the target of
++10 ps of finding E2, and the worst endpoint is the one of global route.
+The only func violation is the slew of one net in ``g_deskew[0]``: the
+gate ``_7061_`` drives a hold buffer ahead of the deskew SRAM at 351 to
+354 ps.
+
+``make gate-slew-correlation`` on ``6_final`` with ``6_final.spef``:
+one clock gate has a load over 60 ps at SS on extraction, the ``ICGx8DC``
+at the top of the ladder that global route named (``g_client[0]`` bank 0
+row 0 clone 3, 17 registers over 40.7 um, 60.7 ps at SS, 53.4 ps at FF);
+every other gate is at 58.3 ps or less.
+
+4. Still to come
 ================
 
-Timing of ``6_final`` with extracted parasitics, the clock gate load slew
-against extraction (``make gate-slew-correlation``), the ECO stage and its
-setup margin, ``make signoff`` with the record, views, reports,
+The ECO stage repairs the slew, keeps hold and routes every signal wire
+again; in release 1.0 that reroute took 14 to 15 ps of setup (records m
+and n), so the ECO's setup margin is to be raised from 20 ps before it
+runs, to keep the +10 ps target after the reroute. The gate at the top of
+the ladder cannot be sized by the ECO stage and needs its clone split
+(finding E3). Then ``make signoff`` with the record, views, reports,
 integration run and the release run. On this machine the ECO stage's
 reroute of every signal wire is expected to take about as long as this
 detailed route.

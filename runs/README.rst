@@ -37,7 +37,7 @@ that the detailed router left.
    2026-12-27-o  4        Detailed route        -11.2     -0.084    +6.5           0         0    31,428 with macros
    2026-12-27-p  4        Global route          +3.1      0         +8.2           0         n/a  30,913 with macros
    2026-12-28-q  4        Global route          +5.1      0         +8.5           0         n/a  30,914 with macros
-   2026-12-28-r  4        Detailed route        to come   to come   to come        0         0    30,914 with macros
+   2026-12-28-r  4        6_final, timing only  +19.9     0         +3.1           0         0    30,914 with macros
    ============  =======  ====================  ========  ========  =============  ========  ===  ==================
 
 Records a and b were made while the RTL units were still being integrated,
@@ -63,8 +63,9 @@ of ``flow/route_rc.tcl`` (the flow's own bridge bound, -3.3 ps, left out)
 and its hold on the platform's values. Record q is the same flow rebuilt from an
 empty build folder, with the same measures; its detailed route was
 stopped in its third pass. Record r is record q's block routed in detail
-and through the final stage and extraction, with design area in the last
-column.
+and through the final stage and extraction, timed on ``6_final`` by
+``signoff run --only timing`` (func mode; two pins over the slew limit at
+SS), with design area in the last column.
 
 Record 2026-12-27-large-client holds testbench runs only, with no layout
 run: ``large_client`` at four to eight clients on the RTL of release 1.0,
