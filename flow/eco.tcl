@@ -215,10 +215,13 @@ unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
 repair_design -slew_margin 5
 set_case_analysis 0 [get_ports {test_mode scan_en scan_in*}]
 
-# Setup is repaired to 20 ps above zero. The changed nets are timed
-# without wires here, and the reroute of every signal wire moved the
-# place8491 class by up to 14 ps in record m (design review, D28).
-set setup_margin 20e-12
+# Setup is repaired to 30 ps above zero. The changed nets are timed
+# without wires here, and the reroute of every signal wire took 14 to
+# 15 ps of setup in records m and n (design review, D28). The target of
+# finding E2 is +10 ps at SS in the sign-off run, and the block of record
+# r reaches the ECO at +19.9 ps, so a margin of 20 ps would leave its
+# worst paths to the reroute alone.
+set setup_margin 30e-12
 repair_timing -setup -setup_margin [expr {$setup_margin * 1e12}] -repair_tns 100 -skip_last_gasp
 
 # Hold is repaired after setup in every case, since the setup moves can
