@@ -65,10 +65,19 @@ written in about 5 minutes. The GDS of ``6_final`` was not made. The picture sho
 
 ``signoff run signoff/kavehlo_sar.toml --only timing -D layout=6_final
 --out build/signoff/timing_r`` timed ``6_final`` with the sign-off's own
-extraction, one corner a session. The func corners had ended when this
-record was written; the shift corners and the run's verdict had not. The
-worst slacks below are read from its ``setup.rpt``, ``hold.rpt`` and
-``max_slew.rpt`` of func mode.
+extraction, one corner a session, in 27 minutes. Its slack, corners and
+parasitics groups passed (42, 11 and 3 items), and electrical failed on
+one item in each mode: the two slew pins below, the same in func and
+shift mode. In shift mode the worst setup is +627.0 ps at SS and the worst
+hold +3.1 ps at FF (+8.1 ps at SS). The func figures below are read from
+its ``setup.rpt``, ``hold.rpt`` and ``max_slew.rpt``.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1585 s
+   PASS  parasitics   3 of 3 items passed, 1590 s
+   PASS  slack        42 of 42 items passed, 1597 s
+   PASS  corners      11 of 11 items passed, 1597 s
 
 .. table:: Func mode on 6_final, sign-off timing
 
@@ -106,8 +115,9 @@ every other gate is at 58.3 ps or less.
 
 The ECO stage repairs the slew, keeps hold and routes every signal wire
 again; in release 1.0 that reroute took 14 to 15 ps of setup (records m
-and n), so the ECO's setup margin is to be raised from 20 ps before it
-runs, to keep the +10 ps target after the reroute. The gate at the top of
+and n), so commit ``4633da5`` raises the ECO's setup margin from 20 to
+30 ps, to keep the +10 ps target after the reroute. Its shift listing
+session on this ``6_final`` found no shift setup or hold violation. The gate at the top of
 the ladder cannot be sized by the ECO stage and needs its clone split
 (finding E3). Then ``make signoff`` with the record, views, reports,
 integration run and the release run. On this machine the ECO stage's
