@@ -444,12 +444,12 @@ at four clients stays that of release 1.0.
      - Setup passes by 5.2 ps in the sign-off run only because the ECO stage repairs to 20 ps above zero and its reroute takes about 15 ps back (finding D28). Global route estimates long nets up to 1.5 times faster than extraction (D27, D28), so its repair misses them, and ``place8491`` with 97 loads reaches the ECO stage.
      - Serious
      - The estimate of global route is measured against OpenRCX on this block by layer, net length and fan-out (``make rc-correlation``) and the global route stage's layer resistance and capacitance are set from that measurement. At placement, a net of more than 32 loads over more than 30 um of half-perimeter is split into groups of at most 24 loads, each driven by a copy of the driver (``flow/place_detail.tcl``). Target: +10 ps or more at SS in func in the sign-off run.
-     - Record o (layer factors; on its block the measured values gave -10.7 ps of worst setup at global route against -11.2 ps extracted, where the platform's gave +9.7 ps); global route of record p (+3.1 ps at SS after one repair pass, 309 nets split at placement); detailed route and sign-off run of release 1.1 still to come
+     - Record o (layer factors; on its block the measured values gave -10.7 ps of worst setup at global route against -11.2 ps extracted, where the platform's gave +9.7 ps); global route of record p (+3.1 ps at SS after one repair pass, 309 nets split at placement); record r: +19.9 ps at SS on ``6_final`` of record q's block in the sign-off's timing before any ECO; sign-off run of release 1.1 still to come
    * - E3
      - Clock-pin slew at TT is 59.7 ps against the limit of 60 ps, after the ECO stage sized 81 gates. The tree stage's sizing rule, on register count and wire span (finding D29), is unchanged.
      - Serious
      - The tree stage sizes each clock gate on the gate ladder until the worst slew at its loads, estimated after the tree is built and scaled by 1.10, the ratio of extracted to estimated load slew at the 90th percentile on the release rebuild (``make gate-slew-correlation``), is within 55 ps at SS (``flow/cts.tcl``). The global route stage sizes again on its own estimate, within 1.10 times extraction at the 99th percentile, to 54 ps, and takes back a step that does not lower the load slew (``flow/route_global.tcl``). A gate whose registers spread too wide for any size needs its clone split, which is open. Target: 55 ps or less at TT in the sign-off run, and no gate sized by the ECO stage.
-     - Record o (ratios); tree and global route stages of record p (no gate over 60 ps at SS on the global-route estimate, one over 54 ps at the top of the ladder); ECO stage and sign-off run of release 1.1 still to come
+     - Record o (ratios); tree and global route stages of record p (no gate over 60 ps at SS on the global-route estimate, one over 54 ps at the top of the ladder); record r: on extraction one gate over 60 ps at SS, an ``ICGx8DC`` at the top of the ladder (60.7 ps), which the ECO repair session could not size, and no gate sized by it; sign-off run of release 1.1 still to come
    * - E4
      - Shift hold passes by 2.2 ps at FF at ``scan_in[26]``. The scan outputs' nets get delay at the repair stage (finding D24), the scan inputs' nets do not.
      - Minor

@@ -65,7 +65,9 @@ written in about 5 minutes. The GDS of ``6_final`` was not made. The picture sho
 
 ``signoff run signoff/kavehlo_sar.toml --only timing -D layout=6_final
 --out build/signoff/timing_r`` timed ``6_final`` with the sign-off's own
-extraction, one corner a session, in 27 minutes. Its slack, corners and
+extraction, one corner a session. Its groups printed their verdicts
+about 27 minutes in, and it then went on with a further step of its own
+that had not ended 75 minutes in, so its last line is not given here. Its slack, corners and
 parasitics groups passed (42, 11 and 3 items), and electrical failed on
 one item in each mode: the two slew pins below, the same in func and
 shift mode. In shift mode the worst setup is +627.0 ps at SS and the worst
@@ -110,16 +112,38 @@ at the top of the ladder that global route named (``g_client[0]`` bank 0
 row 0 clone 3, 17 registers over 40.7 um, 60.7 ps at SS, 53.4 ps at FF);
 every other gate is at 58.3 ps or less.
 
-4. Still to come
+4. ECO repair session
+=====================
+
+``make build/kavehlo_sar/6_eco_placed.odb THREADS=4`` ran the ECO stage's
+listing and repair sessions on this ``6_final`` with the margin of
+``4633da5`` (30 ps), in about 19 minutes, and wrote ``6_eco_placed.odb``. Its
+route session, which routes every signal wire again, has not run.
+
+.. code-block:: text
+
+   clock gates over 60.0 ps at SS: 1, sized up: {ICGx8DC to ICGx8DC} 1
+   func setup: 0 violating endpoints
+   func hold: 0 violating endpoints
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0094] Found 12 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 25 instances: 1 up, 0 up match, 0 down, 24 VT
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   ECO cells: 2 added, 25 resized, 0 removed, 27 moved or new
+   ECO nets: 65 to reroute
+   worst slack max 31.2
+   worst slack min 5.9
+   leftover: clock-pin slew behind g_client\[0\].u_client_acc/g_bank\[0\].g_row\[0\].u_gate/u_icg_clone3
+
+The one gate over 60 ps at SS is already the largest of the ladder, so
+the stage sized no gate and lists it as left over. The 12 setup endpoints
+are those under the 30 ps margin, and the repair is 27 cells on 65 nets.
+
+5. Still to come
 ================
 
-The ECO stage repairs the slew, keeps hold and routes every signal wire
-again; in release 1.0 that reroute took 14 to 15 ps of setup (records m
-and n), so commit ``4633da5`` raises the ECO's setup margin from 20 to
-30 ps, to keep the +10 ps target after the reroute. Its shift listing
-session on this ``6_final`` found no shift setup or hold violation. The gate at the top of
-the ladder cannot be sized by the ECO stage and needs its clone split
-(finding E3). Then ``make signoff`` with the record, views, reports,
-integration run and the release run. On this machine the ECO stage's
-reroute of every signal wire is expected to take about as long as this
-detailed route.
+The ECO stage's route session, which routes every signal wire again from
+the guides (finding D14); on this machine it is expected to take about as
+long as this detailed route, for 65 changed nets. Then ``make signoff``
+with the record, views, reports, integration run and the release run.
+The gate at the top of the ladder needs its clone split (finding E3).
